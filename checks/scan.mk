@@ -3,6 +3,11 @@ SCAN_DIR ?= $(BUILD)/scan
 SCAN_NETLIST ?= $(BUILD)/final.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_TIMEOUT ?= 1800
+SCAN_JOBS ?= 8
+
+# the compiler's optimization of the cluster's model took over half an
+# hour, so the model is compiled without it
+SCAN_OPT ?= -O0
 
 kit_models := $(PLATFORM_DIR)/verilog/stdcell
 kit_files := asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
@@ -43,7 +48,8 @@ $(SCAN_DIR)/scan_dut.svh $(SCAN_DIR)/chains.tab &: $(SCAN_NETLIST) $(SCAN_CHAINS
 	  --include $(SCAN_DIR)/scan_dut.svh --table $(SCAN_DIR)/chains.tab
 
 $(SCAN_DIR)/obj/Vscan_tb: $(SCAN_DIR)/scan_dut.svh tests/scan/scan_tb.sv $(scan_cells)
-	$(VERILATOR) --binary --timing --x-initial unique --x-assign unique --top-module scan_tb --build-jobs 4 \
+	$(VERILATOR) --binary --timing --x-initial unique --x-assign unique --top-module scan_tb --build-jobs $(SCAN_JOBS) \
+	  -MAKEFLAGS "OPT_FAST=$(SCAN_OPT) OPT_SLOW=$(SCAN_OPT)" \
 	  -Wno-fatal -Wno-TIMESCALEMOD -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN $(scan_defines_$(BLOCK)) \
 	  -I$(SCAN_DIR) --Mdir $(SCAN_DIR)/obj tests/scan/scan_tb.sv $(SCAN_NETLIST) $(scan_netlists_$(BLOCK)) $(scan_cells) \
 	  > $(SCAN_DIR)/build.log 2>&1 || { tail -30 $(SCAN_DIR)/build.log; exit 1; }
