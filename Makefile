@@ -125,3 +125,4 @@ include checks/scan.mk
 include checks/targets.mk
 include tools/four_state.mk
 include flow/xch_cluster/flat.mk
+include flow/xch_cluster/handoff.mk

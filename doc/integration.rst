@@ -63,29 +63,105 @@ cluster does not order them.
 Hand-off views
 --------------
 
+``make cluster-handoff`` writes the cluster's hand-off from its final
+database into the ``handoff`` folder of the cluster's build. The tile's own
+views, which the cluster's layout and timing read, come from
+``make tile-handoff`` and stay in the tile's build.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 30 52
 
    * - View
+     - File
      - Content
    * - GDS
-     - the cluster with its eight tiles merged
+     - ``xch_cluster.gds``
+     - the final layout, with its eight tiles merged
    * - LEF
-     - the cluster abstract for the chip top, pins and obstructions
+     - ``xch_cluster.lef``
+     - the abstract: signal pins on M3 to M6 at the die edges, VDD and VSS
+       pins on the M9 straps, and M1 to M9 blocked over the whole die
    * - Liberty
-     - the cluster's timing views at SS and FF
+     - ``xch_cluster_SS.lib``, ``xch_cluster_TT.lib``, ``xch_cluster_FF.lib``
+     - the timing model of each corner
    * - netlist
-     - the final Verilog netlists of the tile and the cluster
+     - ``xch_cluster.v``
+     - the final netlist, with each tile as an instance of module
+       ``xch_tile`` and without filler and tap cells
    * - SPEF
-     - the extracted parasitics of each level
+     - ``xch_cluster.spef``
+     - the final extraction of the cluster, in which each tile is a cell
    * - SDC
-     - the constraints of each level and mode
+     - ``xch_cluster.func.sdc``, ``xch_cluster.shift.sdc``
+     - the cluster's constraints of both modes, as committed
    * - grid
-     - the description of the power grid of both levels
+     - ``xch_cluster.grid.txt``
+     - the straps, via arrays, keep-outs and bump pads of both supplies
    * - IR map
-     - the static drop at peak exchange
+     - ``xch_cluster.ir.txt``
+     - the worst static drop in every 25 um square at peak exchange
    * - scan chain order
-     - every chain from its input to its output, flop by flop
+     - ``xch_cluster.scan_chains.txt``
+     - every chain from ``scan_in[N]`` to ``scan_out[N]``, flop by flop
 
-``make handoff`` builds the views from the final databases.
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written in a session that holds its corner alone,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output delays and hides hold misses at the chip top. The views are
+written from the functional constraints without their port driving cell,
+which the model would otherwise count into every arc, and with the routed
+parasitics. The tiles inside are timed by their own views of the same
+corner. Shift mode has no view, so the chip times scan shift on the netlist
+and SPEF of both levels.
+
+The constraints count every port budget from the mean clock arrival at the
+cluster's registers, not from the clock pin. The views carry the clk_core and
+clk_axi insertion delays as internal clock latency, and the chip's clock
+tree must deliver the edges of the registers on the other side of each port
+balanced to that latency. Both constraint files take that arrival from the
+SDC procedures of the sign-off installation, which they source, so they can
+be read only where those procedures are installed.
+
+Power grid
+~~~~~~~~~~
+
+The grid description is read from the final database. Its ``strap`` lines
+give, for each supply and layer, runs of straps of one width and extent with
+their direction, pitch, first centre line and count. Its ``via`` lines give
+the via arrays between layers, with their cut rows, columns, size and pitch.
+Its ``keepout`` lines give the monitor's keep-out (cells and M1 to M5) and the
+monitor's pad (M8 and M9). Its ``bump`` lines give every bump site of the
+checkerboard with the M9 straps under its pad. The chip's 16 um pad of a VDD
+bump covers the VDD strap whose centre lies 4 um west of the bump's centre,
+and a VSS pad covers the VSS strap 4 um east of it, so the chip joins the
+cluster only at the M9 under its pads. The monitor's site is marked, and no
+cluster M8 or M9 lies under its pad.
+
+IR map
+~~~~~~
+
+The IR map reduces the VDD and VSS voltage maps of the cluster's whole
+sign-off run, at the power of its peak-exchange workload. For each rail it
+gives the worst point with its instance, then the worst drop of every 25 um
+square in mV and in percent of 0.7 V, with the number of points in the
+square. A tile enters the maps as one point at its centre, so the squares
+over a tile show no drop inside it. The tile's own drop, within its 0.3%
+share, is in the tile's sign-off and adds to the cluster's. The rule stops
+when either map is missing or older than the final layout, because the map
+must be of the layout that is handed off.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+Each line gives the chain number N, the position of the flop counted from
+``scan_in[N]`` (1 first) and the flop. A tile's flops carry the tile instance
+and a ``/`` ahead of their names. Chains 7t to 7t+6 run through tile t in the
+order of the tile's own chain file, and chains 56 to 58 run through the spine.
+``scan_out[N]`` follows the last flop of chain N. The scan flops have only an
+inverted output, so the polarity of a shifted bit changes at every flop and at
+each inverter between flops, which the netlist gives. Chain 56 passes the
+lockup latch ``u_spine.scan_lockup`` where it moves from the clk_axi flops to
+the clk_core flops, and the latch takes no position.
