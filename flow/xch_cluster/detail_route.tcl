@@ -24,7 +24,22 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+
+# the core inputs are repaired against minimum input delays below the
+# budget's, 15 ps for the lanes and sync_ack and 25 ps for the memory read
+# ports. Timed flat, the port reference is the mean arrival over the tiles'
+# registers too, which reach FF 10 ps before the spine's, and global routes
+# read the memory read paths' hold 12 ps better than the routed extraction.
+set core [at_mean_arrival clk_core]
+set lane_inputs [get_ports {lane_in* sync_ack}]
+set memory_inputs [get_ports mem*_rd_data*]
+set_input_delay {*}$core -min -15 $lane_inputs
+set_input_delay {*}$core -min -25 $memory_inputs
+report_checks -from [concat $lane_inputs $memory_inputs] -path_delay min -format end -group_path_count 3
 repair_timing -setup_margin 10 -hold_margin 4 -max_buffer_percent 40
+set_input_delay {*}$core -min 0 [concat $lane_inputs $memory_inputs]
+report_checks -from $lane_inputs -path_delay min_max -format end
+report_checks -from $memory_inputs -path_delay min_max -format end
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt
