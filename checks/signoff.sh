@@ -29,6 +29,9 @@ step tile_signoff signoff run signoff/xch_tile.toml -j 4
 step cluster_layout make cluster-final cluster-gds cluster-picture
 step cluster_signoff signoff run signoff/xch_cluster.toml -j 4
 
+# the cluster's hand-off, whose IR map is read from that sign-off
+step handoff make tile-handoff cluster-handoff
+
 # the project's own scripts
 step tile_scan_sim make tile-scan-sim
 step cluster_scan_sim make cluster-scan-sim
