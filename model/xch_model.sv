@@ -43,6 +43,7 @@ package xch_model_pkg;
     longint phase_length [TILES];
     longint busy_until [TILES];
     bit ctrl_pending [TILES];
+    longint arm_cleared_at [TILES];
     bit odd_flag [TILES][2];
     int corrected_low [TILES];
     int corrected_high [TILES];
@@ -157,6 +158,7 @@ package xch_model_pkg;
         phase_length[t] = 0;
         busy_until[t] = 0;
         ctrl_pending[t] = 0;
+        arm_cleared_at[t] = -1000;
         send_started[t] = 0;
         corrected_low[t] = 0;
         corrected_high[t] = 0;
@@ -196,6 +198,16 @@ package xch_model_pkg;
       return phase_active[t] && n <= phase_start[t] + 5 + phase_length[t];
     endfunction
 
+    // a released tile raises sync_rdy again at edge G+N+11 at the earliest,
+    // and sync_req, a register of the spine, can follow it one edge later
+    function bit request_barred(int t, longint n);
+      return phase_active[t] && n <= phase_start[t] + 14 + phase_length[t];
+    endfunction
+
+    function bit resting_on_halt(int t);
+      return pointer_known[t] && entry_known(t, pointer[t]) && entry_op(t, pointer[t]) >= 2'd2;
+    endfunction
+
     // 0 not ready, 1 ready, 2 either
     function int tile_ready(int t, longint n);
       if (ctrl_pending[t]) return 2;
@@ -217,6 +229,7 @@ package xch_model_pkg;
       open_question = 0;
       for (int t = 0; t < TILES; t++) begin
         if (!sync_mask[t]) continue;
+        if (request_barred(t, n)) return SYNC_LOW;
         ready = tile_ready(t, n);
         if (ready == 0) return SYNC_LOW;
         if (ready == 2) open_question = 1;
@@ -344,13 +357,11 @@ package xch_model_pkg;
         end else if (entry[39:38] == 2'd1) begin
           pointer[t] = (pointer[t] + 1) % depth;
           drop_unpaired(t);
-          if (entry_known(t, pointer[t]) && entry_op(t, pointer[t]) >= 2'd2) armed[t] = 0;
+          if (resting_on_halt(t)) armed[t] = 0;
           break;
         end else begin
-          // the interface leaves the pointer after a halt inside a phase open
           drop_unpaired(t);
           armed[t] = 0;
-          pointer_known[t] = 0;
           break;
         end
         entries++;
@@ -632,6 +643,10 @@ package xch_model_pkg;
             pointer_known[t] = 1;
           end
           armed[t] = data[0];
+          if (armed[t] && resting_on_halt(t)) begin
+            armed[t] = 0;
+            arm_cleared_at[t] = now;
+          end
           sync_changed_at = now;
         end
         10'h0C1: begin
@@ -750,6 +765,11 @@ package xch_model_pkg;
       access_active = 0;
     endfunction
 
+    // the interface gives no edge for the clear of ARM on a halt entry
+    function bit arm_clearing(int t);
+      return access_start < arm_cleared_at[t] + settle_cycles;
+    endfunction
+
     function bit counter_register(int w);
       return w == 10'h0C2 || w == 10'h0C3;
     endfunction
@@ -819,13 +839,14 @@ package xch_model_pkg;
       case (w)
         10'h0C0: begin
           value = {31'h0, armed[t]};
-          if (ctrl_pending[t] || busy(t)) care[0] = 0;
+          if (ctrl_pending[t] || busy(t) || arm_clearing(t)) care[0] = 0;
         end
         10'h0C1: begin
           rdy = tile_ready(t, now) == 1;
           value = {18'h0, 6'(pointer[t]), 3'h0, odd_flag[t][1], odd_flag[t][0], rdy, 1'b0, armed[t]};
           if (busy(t) || ctrl_pending[t] || access_start < busy_until[t]) care[4:0] = 0;
           else if (tile_ready(t, now) == 2) care[2] = 0;
+          if (arm_clearing(t)) care[0] = 0;
           if (!pointer_known[t] || busy(t) || access_start < busy_until[t]) care[13:8] = 0;
         end
         10'h0C2: begin

@@ -857,6 +857,17 @@ module xch_tb;
     check_register(16'h0008);
     for (int t = 0; t < 8; t++) check_tile_state(t);
 
+    // each tile alone in the mask, so its own sync_rdy times the request
+    // that follows its first phase
+    for (int t = 0; t < 8; t++) begin
+      write_register(16'h0004, 32'h1 << t);
+      phases = model.phases_started;
+      arm(t);
+      wait_phases(phases + 2);
+      wait_settled();
+      check_tile_state(t);
+    end
+
     // tile 7 outside the mask stays idle while armed
     write_register(16'h0004, 32'h0000_007F);
     for (int t = 0; t < 8; t++) load_short_schedule(t, 1);
@@ -1193,6 +1204,22 @@ module xch_tb;
           e = (e + 4) % (model.depth - 3);
         end
 
+    // a read that waits while a core reset reaches the slave
+    for (int offset = 0; offset < 12; offset++) begin
+      axi_align();
+      issue = cycle;
+      fork
+        hold_reset(1, 0, 16);
+        begin
+          while (cycle < issue + offset) @(posedge bench_core);
+          axi_align();
+          read_register(tile_register(1, 'hC4), data);
+        end
+      join
+      axi_align();
+      check_register(tile_register(1, 'hC4));
+    end
+
     // nothing unrequested anywhere
     read_back_tile(0);
     read_back_tile(1);
@@ -1208,6 +1235,7 @@ module xch_tb;
   task automatic test_streams();
     logic [39:0] entry;
     int depth;
+    longint phases;
     lanes.mode = 1;
     tree.delay = 1;
     depth = model.depth;
@@ -1283,6 +1311,34 @@ module xch_tb;
     for (int t = 0; t < 4; t++) check_tile_state(t);
     check_register(16'h0008);
     write_register(tile_register(0, 'hC1), 32'h0000_0018);
+    check_tile_state(0);
+
+    // tile 3 halts inside a phase, armed again while it runs
+    write_entry(3, 0, transfer(200));
+    write_entry(3, 1, HALT_ENTRY);
+    write_register(16'h0004, 32'h0000_0008);
+    phases = model.phases_started;
+    arm(3);
+    wait_phases(phases + 1);
+    arm(3, 0);
+    arm(3);
+    wait_settled();
+    check_tile_state(3);
+
+    // arming on a halt, reserved or end entry
+    write_entry(3, 0, HALT_ENTRY);
+    write_entry(1, 0, {2'd3, 38'h0});
+    write_entry(0, 0, END_ENTRY);
+    write_register(16'h0004, 32'h0000_000B);
+    arm(0);
+    arm(1);
+    arm(3);
+    wait_cycles(40);
+    check_tile_state(0);
+    check_tile_state(1);
+    check_tile_state(3);
+    check_register(16'h0008);
+    arm(0, 0);
     check_tile_state(0);
     write_register(16'h0004, 32'h0000_00FF);
   endtask
