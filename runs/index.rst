@@ -136,6 +136,15 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - -
      - -
+   * - c9
+     - xch_cluster
+     - whole sign-off, SIGNOFF PASS, flat timing met
+     - +24.6
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 3,073 top level
 
 Records
 -------
@@ -155,3 +164,4 @@ Records
    c6_cluster_signoff_closure
    c7_cluster_signoff
    c8_flat_timing
+   c9_input_hold
