@@ -256,6 +256,12 @@ port's odd-stream flag in ``STATUS`` is set. The stream's address stays on
 the memory word of the dropped half, so a later ``keep`` writes its next pair
 there.
 
+A core reset sets the send stream and both receive streams to the start of a
+stream whose descriptor is all zeros (base 0, stride 0, half 0). A ``keep``
+stream that has not been restarted since the reset therefore continues from
+memory word 0 with stride 0, so a send stream presents half 0 and half 1 of
+memory word 0 in turn, and a receive port writes every pair to memory word 0.
+
 Phase timing
 ------------
 
@@ -421,7 +427,8 @@ effect on whole registers at one edge, never part way through a cycle.
        core side
    * - clears
      - sequencers, arm bits, counters, status flags, ``SYNC_MASK`` (to
-       0xFF), the pipelines' valid bits, the bridge on both sides
+       0xFF), the pipelines' valid bits, the stream positions (to base 0,
+       stride 0 and half 0, with no unpaired word), the bridge on both sides
      - the AXI slave, the bridge on both sides
    * - keeps
      - the schedule tables, descriptors and staging registers

@@ -53,13 +53,11 @@ package xch_model_pkg;
     int uncorrectable_at_start [TILES];
 
     // stream state
-    bit send_started [TILES];
     logic [15:0] send_base [TILES];
     logic [15:0] send_stride [TILES];
     bit send_half [TILES];
     int send_word [TILES];
     int send_read [TILES];
-    bit receive_started [TILES][2];
     logic [15:0] receive_base [TILES][2];
     logic [15:0] receive_stride [TILES][2];
     int receive_pair [TILES][2];
@@ -159,7 +157,10 @@ package xch_model_pkg;
         busy_until[t] = 0;
         ctrl_pending[t] = 0;
         arm_cleared_at[t] = -1000;
-        send_started[t] = 0;
+        send_base[t] = '0;
+        send_stride[t] = '0;
+        send_half[t] = 0;
+        send_word[t] = 0;
         corrected_low[t] = 0;
         corrected_high[t] = 0;
         uncorrectable_low[t] = 0;
@@ -167,7 +168,9 @@ package xch_model_pkg;
         for (int k = 0; k < 2; k++) begin
           odd_flag[t][k] = 0;
           receive_pending[t][k] = 0;
-          receive_started[t][k] = 0;
+          receive_base[t][k] = '0;
+          receive_stride[t][k] = '0;
+          receive_pair[t][k] = 0;
           land_event[t][k].delete();
           write_event[t][k].delete();
         end
@@ -257,7 +260,6 @@ package xch_model_pkg;
     function void start_send(int t, int d);
       if (tables[t].desc_known[d] !== {33{1'b1}})
         mismatch($sformatf("tile %0d send stream uses descriptor %0d before it was written", t, d));
-      send_started[t] = 1;
       send_base[t] = tables[t].desc[d][15:0];
       send_stride[t] = tables[t].desc[d][31:16];
       send_half[t] = tables[t].desc[d][32];
@@ -271,7 +273,6 @@ package xch_model_pkg;
         receive_pending[t][k] = 0;
         odd_flag[t][k] = 1;
       end
-      receive_started[t][k] = 1;
       receive_base[t][k] = tables[t].desc[d][15:0];
       receive_stride[t][k] = tables[t].desc[d][31:16];
       receive_pair[t][k] = 0;
@@ -288,10 +289,6 @@ package xch_model_pkg;
       // send stream
       if (entry[25]) begin
         if (i == 0 && !entry[24]) start_send(t, entry[23:21]);
-        if (!send_started[t]) begin
-          mismatch($sformatf("tile %0d keeps a send stream that never started", t));
-          start_send(t, entry[23:21]);
-        end
         position = send_word[t] + send_half[t];
         address = send_base[t] + 16'(position >> 1) * send_stride[t];
         if (send_word[t] == 0 || position % 2 == 0) begin
@@ -312,10 +309,6 @@ package xch_model_pkg;
         d = k ? entry[3:1] : entry[13:11];
         if (!enable) continue;
         if (i == 0 && !keep) start_receive(t, k, d);
-        if (!receive_started[t][k]) begin
-          mismatch($sformatf("tile %0d keeps receive port %0d that never started", t, k));
-          start_receive(t, k, d);
-        end
         if (!receive_pending[t][k]) begin
           land_event[t][k][sync_edge + 11 + p] = {lane, 1'b0, 16'h0000};
           receive_pending[t][k] = 1;

@@ -1189,6 +1189,37 @@ module xch_tb;
     tree.answering = 0;
     for (int t = 0; t < 8; t++) check_tile_state(t);
 
+    // core reset in mid-phase, then every stream kept without a restart; port
+    // 1 lands one cycle behind port 0, so the write ports never name memory
+    // word 0 in the same cycle
+    for (int t = 0; t < 8; t++)
+      write_entry(t, 0, transfer(600) | send_field(0) | receive_field(0, (t + 1) % 8, 4)
+                        | receive_field(1, 8 + 2 * t, 3));
+    tree.answering = 1;
+    phases = model.phases_started;
+    for (int t = 0; t < 8; t++) arm(t);
+    wait_phases(phases + 1);
+    wait_cycles(100);
+    tree.answering = 0;
+    axi_align();
+    hold_reset(1, 0, 16);
+    for (int t = 0; t < 8; t++) begin
+      memory.poke(t, 16'h0000, {32'h5EC1_0000 | 32'(t), 32'h5EC0_0000 | 32'(t)});
+      write_entry(t, 0, transfer(1) | send_field(0, 1) | receive_field(0, (t + 1) % 8, 4, 1));
+      write_entry(t, 1, transfer(5) | send_field(0, 1) | receive_field(0, (t + 1) % 8, 4, 1)
+                        | receive_field(1, 8 + 2 * t, 3, 1));
+      write_entry(t, 2, transfer(1) | send_field(0, 1) | receive_field(1, 8 + 2 * t, 3, 1));
+      write_entry(t, 3, END_ENTRY);
+      write_entry(t, 4, HALT_ENTRY);
+    end
+    tree.answering = 1;
+    phases = model.phases_started;
+    for (int t = 0; t < 8; t++) arm(t);
+    wait_phases(phases + 1);
+    wait_settled();
+    tree.answering = 0;
+    for (int t = 0; t < 8; t++) check_tile_state(t);
+
     // each cycle of a transfer, after an even and an odd number of completed transfers
     axi_align();
     issue = cycle;
