@@ -174,14 +174,15 @@ Results
        reset
    * - R3
      - the grid-only estimate read 3.08% at first and 1.59% on the final
-       grid; sign-off reads 1.79% on VDD and 1.91% on VSS at the top, with
-       1.14% and 1.15% within 25 um of the missing bump (run c4, c6)
+       grid; sign-off reads 1.81% on VDD and 1.96% on VSS at the top (run
+       c9), and read 1.14% and 1.15% within 25 um of the missing bump on the
+       same grid (run c4, c6)
    * - R4
      - the four-state reset simulation passes, and fails on a copy whose read
        enable is not reset
    * - R5
-     - the scan simulation passes on the tile's seven chains; the cluster's
-       does not finish its build and is listed open
+     - the scan simulation passes on the routed cluster's 59 chains (29,543
+       flops, 23,346,190 bits checked, no mismatch) and on the tile's seven
    * - R6, R7, S2, S4
      - the sync run passes; it found one fault, a release by a sync_ack at
        the edge where sync_req rose, fixed in the spine's release term

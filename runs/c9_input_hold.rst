@@ -97,3 +97,7 @@ report::
 The targets script reads a summed drop at 1.25 times peak exchange of
 2.50% on VDD and 2.72% on VSS (tile and top), against 2.48% and 2.65%
 before, and the SLVT share of the top level is 4.9%.
+
+After the whole run, ``make flat-timing`` reads that run's netlist and
+parasitics in place of the flow's own, and gives setup +17.0 ps at SS and
+hold +7.7 ps (func) and +9.0 ps (shift) at FF, with every register clocked.

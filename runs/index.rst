@@ -145,6 +145,15 @@ placed blocks. A dash marks a figure that the run did not reach.
      - 0
      - 0
      - 3,073 top level
+   * - c10
+     - both levels
+     - make signoff from a clean checkout, every step passed
+     - +24.6
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 3,073 top level
 
 Records
 -------
@@ -165,3 +174,4 @@ Records
    c7_cluster_signoff
    c8_flat_timing
    c9_input_hold
+   c10_make_signoff
