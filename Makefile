@@ -13,7 +13,7 @@ include tools/tools.mk
 rtl_xch_tile := rtl/xch_pkg.sv rtl/xch_clock_gate.sv $(sort $(wildcard rtl/xt_*.sv)) rtl/xch_tile.sv
 parameters_xch_tile := SCHED_DEPTH=$(SCHED_DEPTH)
 
-rtl_xch_cluster := $(rtl_xch_tile) rtl/xch_clock_mux.sv rtl/xch_sync_reset.sv $(sort $(wildcard rtl/xs_*.sv)) \
+rtl_xch_cluster := $(rtl_xch_tile) rtl/xch_clock_mux.sv rtl/xch_test_mux.sv rtl/xch_sync_reset.sv $(sort $(wildcard rtl/xs_*.sv)) \
                    rtl/xch_spine.sv rtl/xch_cluster.sv
 hardened_xch_cluster := xch_tile
 

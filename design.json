@@ -7,6 +7,7 @@
     "rtl/xch_cluster.sv",
     "rtl/xch_spine.sv",
     "rtl/xch_sync_reset.sv",
+    "rtl/xch_test_mux.sv",
     "rtl/xch_tile.sv",
     "rtl/xs_axi.sv",
     "rtl/xs_bridge.sv",

@@ -125,8 +125,20 @@ module xch_cluster
   output logic [31:0] s_axi_rdata,
   output logic [1:0] s_axi_rresp,
   output logic s_axi_rvalid,
-  input  logic s_axi_rready
+  input  logic s_axi_rready,
+
+  // monitor lines
+  // asynchronous feedthroughs between the east edge and the monitor site in
+  // the keep-out, with no register, reset or scan; the only combinational
+  // paths from the cluster's inputs to its outputs
+  input  logic [MON_BITS-1:0] mon_ctl,
+  output logic [MON_BITS-1:0] mon_sts,
+  output logic [MON_BITS-1:0] mon_site_ctl,
+  input  logic [MON_BITS-1:0] mon_site_sts
 );
+
+  assign mon_site_ctl = mon_ctl;
+  assign mon_sts = mon_site_sts;
 
   logic tile_clk;
   logic [NUM_TILES-1:0] tile_rst_n;

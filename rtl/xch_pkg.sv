@@ -6,6 +6,9 @@ package xch_pkg;
   localparam int NUM_REMOTE = 24;
   localparam int LANE_BITS = 32;
 
+  // monitor lines: control to the monitor site and status back, each way
+  localparam int MON_BITS = 8;
+
   // memory words
   localparam int ADDR_BITS = 16;
   localparam int DATA_BITS = 64;

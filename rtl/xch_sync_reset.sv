@@ -14,6 +14,12 @@ module xch_sync_reset (
     second_stage <= first_stage;
   end
 
-  assign reset_n_out = test_mode ? reset_n_in : second_stage;
+  // in test mode the pin replaces the synchronizer's output
+  xch_test_mux u_bypass (
+    .func_in(second_stage),
+    .test_in(reset_n_in),
+    .test_mode(test_mode),
+    .out(reset_n_out)
+  );
 
 endmodule

@@ -51,8 +51,23 @@ module xs_reset
     tile_stage_q <= {NUM_TILES{core_stage_q}};
   end
 
-  assign core_rst_n = test_mode ? rst_core_n : spine_stage_q;
-  assign tile_rst_n = test_mode ? {NUM_TILES{rst_core_n}} : tile_stage_q;
+  // test-mode bypasses, each a kept wrapper so that test_mode at 0 closes
+  // the pin's path at the bypass cell
+  xch_test_mux u_core_bypass (
+    .func_in(spine_stage_q),
+    .test_in(rst_core_n),
+    .test_mode(test_mode),
+    .out(core_rst_n)
+  );
+
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile_bypass
+    xch_test_mux u_bypass (
+      .func_in(tile_stage_q[t]),
+      .test_in(rst_core_n),
+      .test_mode(test_mode),
+      .out(tile_rst_n[t])
+    );
+  end
 
   // bridge resets
   // the toggles and holding registers on the clk_core side clear one edge
@@ -64,6 +79,14 @@ module xs_reset
     bridge_stage_q <= config_rst_n;
   end
 
-  assign bridge_rst_n = test_mode ? (rst_core_n & rst_axi_n) : bridge_stage_q;
+  logic bridge_test_rst_n;
+  assign bridge_test_rst_n = rst_core_n & rst_axi_n;
+
+  xch_test_mux u_bridge_bypass (
+    .func_in(bridge_stage_q),
+    .test_in(bridge_test_rst_n),
+    .test_mode(test_mode),
+    .out(bridge_rst_n)
+  );
 
 endmodule
