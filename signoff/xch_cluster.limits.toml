@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 22000
+cells = 7800
 
 [limits]
 ir_drop_pct = 2.1
@@ -70,3 +70,7 @@ max = 0
 [[goal]]
 figure = "bench_remote_latency_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 75000
