@@ -65,3 +65,17 @@ set_input_delay {*}$scan -max 890 $axi_inputs
 set_input_delay {*}$scan -min 0 $axi_inputs
 set_output_delay {*}$scan -max 890 $axi_outputs
 set_output_delay {*}$scan -min 0 $axi_outputs
+
+# monitor lines
+# each line is a buffered feedthrough between the east edge and the monitor
+# site in the keep-out; no cluster clock reaches the monitor, so the lines
+# are asynchronous to every cluster clock, and each is bounded port to port
+# within 250 ps, without a clock, in both modes.
+set_max_delay -ignore_clock_latency 250 -from [get_ports mon_ctl*] -to [get_ports mon_site_ctl*]
+# the status lines, back from the monitor site to the east edge, alike
+set_max_delay -ignore_clock_latency 250 -from [get_ports mon_site_sts*] -to [get_ports mon_sts*]
+# no hold check on the control lines: the monitor synchronizes a qualified
+# or Gray-coded value at its own end
+set_false_path -hold -from [get_ports mon_ctl*] -to [get_ports mon_site_ctl*]
+# nor on the status lines, which the voltage control reads the same way
+set_false_path -hold -from [get_ports mon_site_sts*] -to [get_ports mon_sts*]

@@ -9,6 +9,7 @@ open_stage 6_shift
 set net_layers [broadcast_layer_ranges [broadcast_nets]]
 dict set net_layers M2-M5 [lmap net [tile_control_nets] { $net getName }]
 dict lappend net_layers M4-M7 {*}[lmap net [scan_port_nets] { $net getName }]
+dict lappend net_layers M6-M7 {*}[lmap net [monitor_line_nets] { $net getName }]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # global route

@@ -127,6 +127,19 @@ foreach layer {M1 M2 M3 M4 M5} {
 }
 create_blockage -region $keepout
 
+# monitor window
+# a 4 x 4 um window centred on the monitor's bump site holds no cluster
+# metal of any net on M6 to M9, so that the chip can drop the monitor's
+# supply stack from its pad to M5 inside the keep-out; the grid's straps
+# stop at it and the router's wires go round it
+set window_size 4.0
+set window [list [expr {$monitor_x - $window_size / 2}] [expr {$monitor_y - $window_size / 2}] \
+                 [expr {$monitor_x + $window_size / 2}] [expr {$monitor_y + $window_size / 2}]]
+lassign [lmap value $window { expr {round($value * $dbu)} }] window_x1 window_y1 window_x2 window_y2
+foreach layer {M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $window_x1 $window_y1 $window_x2 $window_y2
+}
+
 # taps
 # no halo above and below the tiles: the default one cut away the rows in
 # the edge margins, which lie 0.2 um from the tiles
@@ -155,6 +168,71 @@ set east_edge [lsort -dictionary [lmap bterm [$block getBTerms] {
   set name
 }]]
 place_edge_pins $east_edge east {M4 2 M6 2} [expr {$spine_low + 1}] [expr {$spine_high - 1}]
+
+# monitor lines
+# mon_ctl and mon_sts join the east group at the keep-out's height, on M6
+# tracks that the group leaves free; each line's mon_site_ pin lies on the
+# same track inside the keep-out, 1 um from its east side and clear of the
+# window, so that each line is one straight M6 run of about 55 um. Tracks
+# within 0.4 um of the grid's M6 straps, which cross the keep-out, are
+# skipped. Control lines go south to north, then status lines.
+set m6 [[ord::get_db_tech] findLayer M6]
+set used {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend used [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+set strap_pitch 5.4
+set strap_first [expr {$core_south + 1.35}]
+set strap_span [expr {0.288 + 0.096 + 0.288}]
+set monitor_lines {}
+foreach group {ctl sts} {
+  for {set i 0} {$i < 8} {incr i} {
+    lappend monitor_lines $group $i
+  }
+}
+set line_low [expr {$monitor_y - $keepout_size / 2 + 3}]
+set line_high [expr {$monitor_y + $keepout_size / 2 - 3}]
+set slots {}
+foreach slot [edge_slots east {M6 1} $line_low $line_high] {
+  set y [lindex $slot 0]
+  set y_dbu [expr {round($y * $dbu)}]
+  set offset [expr {fmod($y - $strap_first, $strap_pitch)}]
+  if {$offset < 0} { set offset [expr {$offset + $strap_pitch}] }
+  if {$offset > $strap_pitch - 0.4 || $offset < $strap_span + 0.4} continue
+  set near 0
+  foreach other $used {
+    if {abs($other - $y_dbu) < 0.12 * $dbu} { set near 1 }
+  }
+  if {$near} continue
+  lappend slots $y
+}
+set count [expr {[llength $monitor_lines] / 2}]
+if {[llength $slots] < $count} {
+  error "the keep-out's height holds [llength $slots] free M6 tracks, $count monitor lines asked for"
+}
+set site_x [expr {$monitor_x + $keepout_size / 2 - 1}]
+set half_length 0.035
+set half_width 0.016
+set line 0
+foreach {group i} $monitor_lines {
+  set y [lindex $slots [expr {int(($line + 0.5) * [llength $slots] / $count)}]]
+  set east_name [expr {$group eq "ctl" ? "mon_ctl\[$i\]" : "mon_sts\[$i\]"}]
+  set site_name [expr {$group eq "ctl" ? "mon_site_ctl\[$i\]" : "mon_site_sts\[$i\]"}]
+  place_pin -pin_name $east_name -layer M6 -location [list $die_width $y] -force_to_die_boundary
+  set bterm [$block findBTerm $site_name]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $m6 [expr {round(($site_x - $half_length) * $dbu)}] [expr {round(($y - $half_width) * $dbu)}] \
+    [expr {round(($site_x + $half_length) * $dbu)}] [expr {round(($y + $half_width) * $dbu)}]
+  $bpin setPlacementStatus FIRM
+  puts [format "monitor line %s and %s at y %.3f um, site pin at x %.3f um" $east_name $site_name $y $site_x]
+  incr line
+}
 
 # memory pins
 # each memory pin of tile t goes on the die edge straight above (north row)

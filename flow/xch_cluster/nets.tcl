@@ -125,3 +125,96 @@ proc layer_lengths {nets} {
   }
   return $result
 }
+
+# monitor lines
+# each line from its input port through its buffers to its output port
+proc monitor_line_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(mon_ctl|mon_site_sts)\[} [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  buffered_nets $nets
+}
+
+# global-route use of one layer across a box: at each gcell line across the
+# layer's direction (a column for a horizontal layer), the nets whose guides
+# cross the box's span of that line against the layer's tracks there that no
+# strap or obstruction takes; returns the peak and mean use in percent over
+# the lines, the line of the peak and the number of lines
+proc guide_use {layer_name box} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  lassign $box x1 y1 x2 y2
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set grid [$block findTrackGrid $layer]
+  set gcells [$block getGCellGrid]
+  if {$horizontal} {
+    set tracks [lmap track [$grid getGridY] { expr {$track >= $y1 && $track <= $y2 ? $track : [continue]} }]
+    set lines [lmap line [$gcells getGridX] { expr {$line > $x1 && $line < $x2 ? $line : [continue]} }]
+  } else {
+    set tracks [lmap track [$grid getGridX] { expr {$track >= $x1 && $track <= $x2 ? $track : [continue]} }]
+    set lines [lmap line [$gcells getGridY] { expr {$line > $y1 && $line < $y2 ? $line : [continue]} }]
+  }
+
+  set blockers {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
+        lappend blockers [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set obox [$obstruction getBBox]
+    if {[$obox getTechLayer] eq $layer} {
+      lappend blockers [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+    }
+  }
+
+  set peak 0
+  set peak_line 0
+  set sum 0
+  foreach line $lines {
+    set crossing [dict create]
+    foreach net [$block getNets] {
+      foreach guide [$net getGuides] {
+        if {[$guide getLayer] ne $layer} continue
+        set gbox [$guide getBox]
+        if {$horizontal} {
+          set crosses [expr {[$gbox xMin] < $line && [$gbox xMax] > $line && [$gbox yMax] > $y1 && [$gbox yMin] < $y2}]
+        } else {
+          set crosses [expr {[$gbox yMin] < $line && [$gbox yMax] > $line && [$gbox xMax] > $x1 && [$gbox xMin] < $x2}]
+        }
+        if {$crosses} {
+          dict set crossing [$net getName] 1
+          break
+        }
+      }
+    }
+    set free 0
+    foreach track $tracks {
+      set taken 0
+      foreach blocker $blockers {
+        lassign $blocker bx1 by1 bx2 by2
+        if {$horizontal ? ($track >= $by1 && $track <= $by2 && $bx1 <= $line && $bx2 >= $line)
+                        : ($track >= $bx1 && $track <= $bx2 && $by1 <= $line && $by2 >= $line)} {
+          set taken 1
+          break
+        }
+      }
+      if {!$taken} { incr free }
+    }
+    set use [expr {100.0 * [dict size $crossing] / max($free, 1)}]
+    if {$use > $peak} {
+      set peak $use
+      set peak_line $line
+    }
+    set sum [expr {$sum + $use}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  list $peak [expr {[llength $lines] ? $sum / [llength $lines] : 0}] [expr {double($peak_line) / $dbu}] [llength $lines]
+}
