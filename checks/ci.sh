@@ -27,6 +27,29 @@ rejects() {
   ! "$@"
 }
 
+# the command must fail, print each message given, and print none marked with a leading !
+rejects_with() {
+  local patterns=()
+  while [ "$1" != "--" ]; do
+    patterns+=("$1")
+    shift
+  done
+  shift
+  local output
+  output=$("$@" 2>&1)
+  local status=$?
+  printf '%s\n' "$output"
+  [ "$status" -eq 1 ] || return 1
+  local pattern
+  for pattern in "${patterns[@]}"; do
+    if [ "${pattern:0:1}" = "!" ]; then
+      ! grep -q -- "${pattern:1}" <<< "$output" || { echo "printed: ${pattern:1}"; return 1; }
+    else
+      grep -q -- "$pattern" <<< "$output" || { echo "not printed: $pattern"; return 1; }
+    fi
+  done
+}
+
 # function
 step function signoff run signoff/xch_cluster.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/function"
 
@@ -39,6 +62,7 @@ step tile_early signoff run signoff/xch_tile.toml --early build/xch_tile/4_place
 # cluster floorplan and constraints
 step tile_views make tile-views
 step cluster_floorplan make cluster-floorplan
+step cluster_pdn make cluster-pdn
 step cluster_early signoff run signoff/xch_cluster.toml --early build/xch_cluster/synth.v --out "$out/cluster_early"
 
 # floorplan and scan targets
@@ -49,6 +73,23 @@ step cluster_floorplan_targets python3 checks/floorplan_check.py xch_cluster bui
   "${cell_lefs[@]}" --lef build/xch_tile/xch_tile.lef --setup flow/xch_cluster/setup.tcl
 step floorplan_check_rejects_swapped_pins rejects python3 checks/floorplan_check.py xch_tile \
   tests/cases/tile_pins_swapped.def "${cell_lefs[@]}" --setup flow/xch_tile/setup.tcl
+
+# monitor site on the grid
+tech_lef=(--lef "$kit_lef/asap7_tech_1x_201209.lef")
+step cluster_grid_targets python3 checks/floorplan_check.py xch_cluster build/xch_cluster/2_pdn.def \
+  "${cell_lefs[@]}" "${tech_lef[@]}" --lef build/xch_tile/xch_tile.lef --setup flow/xch_cluster/setup.tcl --stage grid
+step floorplan_check_rejects_monitor_site rejects_with \
+  'FAIL window holds VSS special wire on M7' \
+  'FAIL window holds VDD via via6_7_544_288_4_7_78_78 on M7' \
+  'FAIL window holds broadcast_trunk wire on M6 at (214.984, 125.984) to (223.006, 126.016)' \
+  'FAIL window holds broadcast_trunk via VIA67 on M7' \
+  'FAIL pad holds VDD special wire on M8' \
+  'FAIL pin mon_site_ctl\[3\] .*: outside the keep-out$' \
+  'FAIL pin mon_site_sts\[1\] .*: in the window$' \
+  "FAIL pin mon_sts\[7\] .*: outside the keep-out's height$" \
+  '!window holds VDD special wire on M6' \
+  -- python3 checks/floorplan_check.py xch_cluster tests/cases/monitor_site_blocked.def "${tech_lef[@]}" \
+  --setup flow/xch_cluster/setup.tcl --stage routed
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
