@@ -23,10 +23,6 @@ step() {
   fi
 }
 
-rejects() {
-  ! "$@"
-}
-
 # the command must fail, print each message given, and print none marked with a leading !
 rejects_with() {
   local patterns=()
@@ -71,8 +67,11 @@ step tile_floorplan python3 checks/floorplan_check.py xch_tile build/xch_tile/4_
   --setup flow/xch_tile/setup.tcl
 step cluster_floorplan_targets python3 checks/floorplan_check.py xch_cluster build/xch_cluster/1_floorplan.def \
   "${cell_lefs[@]}" --lef build/xch_tile/xch_tile.lef --setup flow/xch_cluster/setup.tcl
-step floorplan_check_rejects_swapped_pins rejects python3 checks/floorplan_check.py xch_tile \
-  tests/cases/tile_pins_swapped.def "${cell_lefs[@]}" --setup flow/xch_tile/setup.tcl
+step floorplan_check_rejects_swapped_pins rejects_with \
+  'FAIL pin lane_in\[0\] on the south edge (found north)' \
+  'FAIL pin mem_rd_en on the north edge (found south)' \
+  -- python3 checks/floorplan_check.py xch_tile tests/cases/tile_pins_swapped.def "${cell_lefs[@]}" \
+  --setup flow/xch_tile/setup.tcl
 
 # monitor site on the grid
 tech_lef=(--lef "$kit_lef/asap7_tech_1x_201209.lef")
