@@ -80,7 +80,8 @@
       "+test=resets",
       "+test=streams",
       "+test=descriptors",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=monitor"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,7 +64,8 @@
       "+test=resets",
       "+test=streams",
       "+test=descriptors",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=monitor"
     ]
   },
   "spec": "doc/specification.rst",

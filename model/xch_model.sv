@@ -15,10 +15,25 @@ package xch_model_pkg;
   localparam int SYNC_HIGH = 1;
   localparam int SYNC_FREE = 2;
 
+  // rows of the sync history: sync_rdy and running of each tile, the
+  // spine's condition and the observed sync_req
+  localparam int HISTORY_READY = 0;
+  localparam int HISTORY_RUNNING = TILES;
+  localparam int HISTORY_CONDITION = 2 * TILES;
+  localparam int HISTORY_REQUEST = 2 * TILES + 1;
+  localparam int HISTORY_ROWS = 2 * TILES + 2;
+
   class xch_model;
 
-    // the interface fixes no latency for these, so the model allows a window
-    int settle_cycles = 16;
+    // the interface gives no edge for a CTRL.ARM write to reach sync_rdy, for
+    // ARM to clear after arming onto a halt entry, or for STRAY to set, so the
+    // model allows this window after each
+    int window_cycles = 16;
+
+    // sync_req follows the spine's condition by a lag that the interface does
+    // not give; the model keeps every lag from 1 to 8 cycles that the
+    // observed sync_req has not ruled out, so one lag must hold for all
+    bit [8:1] request_lags;
 
     int depth;
     int errors;
@@ -42,7 +57,9 @@ package xch_model_pkg;
     longint phase_start [TILES];
     longint phase_length [TILES];
     longint busy_until [TILES];
+    bit phase_clears_arm [TILES];
     bit ctrl_pending [TILES];
+    longint ctrl_done_at [TILES];
     longint arm_cleared_at [TILES];
     bit odd_flag [TILES][2];
     int corrected_low [TILES];
@@ -77,10 +94,12 @@ package xch_model_pkg;
     logic [31:0] lane_history [LANES][16];
     bit send_history [TILES][16];
 
-    // sync
+    // sync, with the last 256 cycles of its history
     longint last_release;
-    longint sync_changed_at;
     longint phases_started;
+    bit history_begun;
+    longint history_start;
+    int sync_history [HISTORY_ROWS][256];
 
     // resets
     bit core_in_reset;
@@ -120,8 +139,10 @@ package xch_model_pkg;
       clear_core();
       next_read = 0;
       last_release = -1000;
-      sync_changed_at = 0;
       phases_started = 0;
+      history_begun = 0;
+      history_start = 0;
+      request_lags = '1;
       core_in_reset = 0;
       core_reset_start = -1000;
       core_reset_end = -1000;
@@ -153,9 +174,12 @@ package xch_model_pkg;
         pointer[t] = 0;
         pointer_known[t] = 0;
         phase_active[t] = 0;
+        phase_start[t] = -1000;
         phase_length[t] = 0;
-        busy_until[t] = 0;
+        busy_until[t] = -1000;
+        phase_clears_arm[t] = 0;
         ctrl_pending[t] = 0;
+        ctrl_done_at[t] = -1000;
         arm_cleared_at[t] = -1000;
         send_base[t] = '0;
         send_stride[t] = '0;
@@ -197,49 +221,87 @@ package xch_model_pkg;
       return now < busy_until[t];
     endfunction
 
-    function bit surely_running(int t, longint n);
-      return phase_active[t] && n <= phase_start[t] + 5 + phase_length[t];
-    endfunction
-
-    // a released tile raises sync_rdy again at edge G+N+11 at the earliest,
-    // and sync_req, a register of the spine, can follow it one edge later
-    function bit request_barred(int t, longint n);
-      return phase_active[t] && n <= phase_start[t] + 14 + phase_length[t];
+    // a released tile keeps sync_rdy until edge G = A+3, runs from G to
+    // G+N+10 and can raise sync_rdy again at G+N+11, where busy ends
+    function bit running_at(int t, longint n);
+      return phase_active[t] && n >= phase_start[t] + 3 && n < busy_until[t];
     endfunction
 
     function bit resting_on_halt(int t);
       return pointer_known[t] && entry_known(t, pointer[t]) && entry_op(t, pointer[t]) >= 2'd2;
     endfunction
 
-    // 0 not ready, 1 ready, 2 either
+    // sync_rdy in cycle n: 0 not ready, 1 ready, 2 either
     function int tile_ready(int t, longint n);
-      if (ctrl_pending[t]) return 2;
-      if (surely_running(t, n)) return 0;
-      if (n < busy_until[t]) return 2;
+      if (ctrl_pending[t] || n < ctrl_done_at[t] + window_cycles) return 2;
+      if (phase_active[t] && n < phase_start[t] + 3) return 1;
+      if (running_at(t, n)) return 0;
       if (!armed[t]) return 0;
       if (!pointer_known[t] || !entry_known(t, pointer[t])) return 2;
       return entry_op(t, pointer[t]) == 2'd0;
     endfunction
 
-    function int expected_sync_req(longint n);
+    // every tile of the mask ready, with the mask settled and not 0
+    function int spine_condition(longint n);
       bit open_question;
       int ready;
-      if (n >= core_reset_start && n < core_reset_start + 8) return SYNC_FREE;
-      if (n == last_release) return SYNC_FREE;
-      if (n >= last_release + 1 && n <= last_release + 8) return SYNC_LOW;
-      if (mask_pending || sync_mask_has_alt) return SYNC_FREE;
-      if (sync_mask == 0) return SYNC_LOW;
+      if (mask_pending || sync_mask_has_alt) return 2;
+      if (sync_mask == 0) return 0;
       open_question = 0;
       for (int t = 0; t < TILES; t++) begin
         if (!sync_mask[t]) continue;
-        if (request_barred(t, n)) return SYNC_LOW;
         ready = tile_ready(t, n);
-        if (ready == 0) return SYNC_LOW;
+        if (ready == 0) return 0;
         if (ready == 2) open_question = 1;
       end
-      if (open_question) return SYNC_FREE;
-      if (n < sync_changed_at + settle_cycles || n < last_release + 9 + settle_cycles) return SYNC_FREE;
-      return SYNC_HIGH;
+      return open_question ? 2 : 1;
+    endfunction
+
+    function int history(int row, longint n);
+      if (!history_begun || n < history_start || n > now || n <= now - 256) return 2;
+      return sync_history[row][n & 255];
+    endfunction
+
+    // one value if every cycle from first to last agrees, else 2
+    function int history_span(int row, longint first, longint last);
+      int value;
+      value = history(row, last);
+      for (longint m = first; m < last; m++) if (history(row, m) != value) return 2;
+      return value;
+    endfunction
+
+    function int expected_sync_req(longint n);
+      int value;
+      int expected;
+      if (n >= core_reset_start && n < core_reset_start + 8) return SYNC_FREE;
+      if (n >= last_release + 1 && n <= last_release + 8) return SYNC_LOW;
+      expected = -1;
+      for (int k = 1; k <= 8; k++) begin
+        if (!request_lags[k]) continue;
+        value = history(HISTORY_CONDITION, n - k);
+        if (value == 2 || (expected >= 0 && value != expected)) return SYNC_FREE;
+        expected = value;
+      end
+      return expected < 0 ? SYNC_FREE : expected;
+    endfunction
+
+    // drop every lag that the sync_req seen in cycle n contradicts
+    function void narrow_request_lags(longint n, bit request);
+      bit [8:1] kept;
+      int value;
+      if (n >= core_reset_start && n < core_reset_start + 8) return;
+      if (n >= last_release + 1 && n <= last_release + 8) return;
+      kept = request_lags;
+      for (int k = 1; k <= 8; k++) begin
+        value = history(HISTORY_CONDITION, n - k);
+        if (value != 2 && value != int'(request)) kept[k] = 0;
+      end
+      if (kept != 0) request_lags = kept;
+    endfunction
+
+    function int request_lag();
+      for (int k = 1; k <= 8; k++) if (request_lags == 8'(1 << (k - 1))) return k;
+      return -1;
     endfunction
 
     function string readiness(longint n);
@@ -364,7 +426,8 @@ package xch_model_pkg;
         end
       end
       phase_length[t] = p;
-      busy_until[t] = sync_edge + 13 + p + settle_cycles;
+      busy_until[t] = sync_edge + 14 + p;
+      phase_clears_arm[t] = !armed[t];
       transfer_cycles += p;
     endfunction
 
@@ -380,7 +443,7 @@ package xch_model_pkg;
       if (access_active && access_write && ctrl_pending_target() >= 0) apply_access_early();
       for (int t = 0; t < TILES; t++) begin
         if (!sync_mask[t]) continue;
-        if (surely_running(t, sync_edge - 1)) begin
+        if (running_at(t, sync_edge - 1)) begin
           mismatch($sformatf("sync_req was high while tile %0d still ran its phase", t));
           continue;
         end
@@ -429,18 +492,25 @@ package xch_model_pkg;
       end else if (rst_core_n && core_in_reset) begin
         core_in_reset = 0;
         core_reset_end = n;
-        sync_changed_at = n;
       end
       if (access_active && !rst_core_n) access_core_reset = 1;
       axi_in_reset = !rst_axi_n;
       free = n >= core_reset_start && n < core_reset_start + 8;
 
-      for (int t = 0; t < TILES; t++) begin
-        if (phase_active[t] && n >= busy_until[t]) begin
-          phase_active[t] = 0;
-          sync_changed_at = n - settle_cycles;
-        end
+      for (int t = 0; t < TILES; t++)
+        if (phase_active[t] && n >= busy_until[t]) phase_active[t] = 0;
+
+      // sync history of cycle n
+      if (!history_begun) begin
+        history_begun = 1;
+        history_start = n;
       end
+      for (int t = 0; t < TILES; t++) begin
+        sync_history[HISTORY_READY + t][n & 255] = free ? 2 : tile_ready(t, n);
+        sync_history[HISTORY_RUNNING + t][n & 255] = free ? 2 : running_at(t, n);
+      end
+      sync_history[HISTORY_CONDITION][n & 255] = free ? 2 : spine_condition(n);
+      sync_history[HISTORY_REQUEST][n & 255] = sync_req;
 
       // send registers of cycle n
       for (int t = 0; t < TILES; t++) begin
@@ -466,7 +536,8 @@ package xch_model_pkg;
             words_sent++;
 
           expected_enable = read_event[t].exists(n);
-          expected_address = expected_enable ? read_event[t][n] : 16'h0000;
+          expected_address = 16'h0000;
+          if (expected_enable) expected_address = read_event[t][n];
           if (rd_en[t] !== expected_enable || rd_addr[t] !== expected_address)
             mismatch($sformatf("mem%0d_rd_en %b rd_addr %h, expected %b %h", t, rd_en[t], rd_addr[t],
                                expected_enable, expected_address));
@@ -474,7 +545,8 @@ package xch_model_pkg;
 
           for (int k = 0; k < 2; k++) begin
             expected_enable = write_event[t][k].exists(n);
-            {expected_address, expected_data} = expected_enable ? write_event[t][k][n] : 88'h0;
+            {expected_address, expected_data} = 88'h0;
+            if (expected_enable) {expected_address, expected_data} = write_event[t][k][n];
             if (wr_en[t][k] !== expected_enable || wr_addr[t][k] !== expected_address || wr_data[t][k] !== expected_data)
               mismatch($sformatf("mem%0d_wr%0d en %b addr %h data %h, expected %b %h %h", t, k, wr_en[t][k],
                                  wr_addr[t][k], wr_data[t][k], expected_enable, expected_address, expected_data));
@@ -485,8 +557,9 @@ package xch_model_pkg;
         end
         sync_expect = expected_sync_req(n);
         if (sync_expect != SYNC_FREE && sync_req !== sync_expect[0])
-          mismatch($sformatf("sync_req is %b, expected %0d (mask %h, tile readiness %s)", sync_req, sync_expect,
-                             sync_mask, readiness(n)));
+          mismatch($sformatf("sync_req is %b, expected %0d (mask %h, tile readiness %s, lags %b)", sync_req,
+                             sync_expect, sync_mask, readiness(n), request_lags));
+        narrow_request_lags(n, sync_req);
       end else begin
         for (int t = 0; t < TILES; t++) begin
           read_event[t].delete(n);
@@ -552,10 +625,12 @@ package xch_model_pkg;
     endfunction
 
     // refusal of a table write: 0 taken, 1 refused, 2 either
+    // a released tile is armed until G and running from G, so it refuses
+    // over the whole span from its release to the end of busy
     function int table_refusal(int t);
-      if (ctrl_pending[t]) return 2;
-      if (armed[t] || surely_running(t, now)) return 1;
-      if (busy(t)) return 2;
+      if (ctrl_pending[t] || access_start < arm_cleared_at[t] + window_cycles) return 2;
+      if (armed[t] || now < busy_until[t]) return 1;
+      if (access_start < busy_until[t]) return 2;
       return 0;
     endfunction
 
@@ -615,7 +690,6 @@ package xch_model_pkg;
               sync_mask_has_alt = 1;
             end
             sync_mask = data[7:0];
-            sync_changed_at = now;
           end
           2: if (data[9] && !ambiguous) stray = 0;
           default: ;
@@ -640,7 +714,6 @@ package xch_model_pkg;
             armed[t] = 0;
             arm_cleared_at[t] = now;
           end
-          sync_changed_at = now;
         end
         10'h0C1: begin
           if (data[3]) odd_flag[t][0] = 0;
@@ -682,12 +755,9 @@ package xch_model_pkg;
       t = ctrl_pending_target();
       if (t >= 0 && ctrl_pending[t]) begin
         ctrl_pending[t] = 0;
-        sync_changed_at = now;
+        ctrl_done_at[t] = now;
       end
-      if (mask_pending) begin
-        mask_pending = 0;
-        sync_changed_at = now;
-      end
+      mask_pending = 0;
     endfunction
 
     // a release shows that an arming write in flight has taken effect
@@ -758,9 +828,18 @@ package xch_model_pkg;
       access_active = 0;
     endfunction
 
-    // the interface gives no edge for the clear of ARM on a halt entry
     function bit arm_clearing(int t);
-      return access_start < arm_cleared_at[t] + settle_cycles;
+      return access_start < arm_cleared_at[t] + window_cycles;
+    endfunction
+
+    // a halt clears ARM at some edge of its phase, which ends with busy
+    function bit arm_unsettled(int t);
+      return arm_clearing(t) || (phase_clears_arm[t] && access_start < busy_until[t]);
+    endfunction
+
+    function int longest_request_lag();
+      for (int k = 8; k > 1; k--) if (request_lags[k]) return k;
+      return 1;
     endfunction
 
     function bit counter_register(int w);
@@ -773,7 +852,7 @@ package xch_model_pkg;
       int t;
       int w;
       int e;
-      bit rdy;
+      int seen;
       resp = RESP_OKAY;
       value = '0;
       care = '1;
@@ -788,17 +867,15 @@ package xch_model_pkg;
           end
           2: begin
             for (int i = 0; i < TILES; i++) begin
-              if (tile_ready(i, access_start) == 2 || tile_ready(i, now) == 2
-                  || tile_ready(i, access_start) != tile_ready(i, now))
-                care[i] = 0;
-              else value[i] = tile_ready(i, now) == 1;
+              seen = history_span(HISTORY_READY + i, access_start - longest_request_lag(), now);
+              if (seen == 2) care[i] = 0;
+              else value[i] = seen[0];
             end
-            if (expected_sync_req(access_start) == SYNC_FREE || expected_sync_req(now) == SYNC_FREE
-                || expected_sync_req(access_start) != expected_sync_req(now))
-              care[8] = 0;
-            else value[8] = expected_sync_req(now) == SYNC_HIGH;
+            seen = history_span(HISTORY_REQUEST, access_start, now);
+            if (seen == 2) care[8] = 0;
+            else value[8] = seen[0];
             value[9] = stray;
-            if (stray_at + settle_cycles > access_start) care[9] = 0;
+            if (stray_at + window_cycles > access_start) care[9] = 0;
           end
           default: begin
             resp = RESP_SLVERR;
@@ -832,19 +909,23 @@ package xch_model_pkg;
       case (w)
         10'h0C0: begin
           value = {31'h0, armed[t]};
-          if (ctrl_pending[t] || busy(t) || arm_clearing(t)) care[0] = 0;
+          if (arm_unsettled(t)) care[0] = 0;
         end
         10'h0C1: begin
-          rdy = tile_ready(t, now) == 1;
-          value = {18'h0, 6'(pointer[t]), 3'h0, odd_flag[t][1], odd_flag[t][0], rdy, 1'b0, armed[t]};
-          if (busy(t) || ctrl_pending[t] || access_start < busy_until[t]) care[4:0] = 0;
-          else if (tile_ready(t, now) == 2) care[2] = 0;
-          if (arm_clearing(t)) care[0] = 0;
-          if (!pointer_known[t] || busy(t) || access_start < busy_until[t]) care[13:8] = 0;
+          value = {18'h0, 6'(pointer[t]), 3'h0, odd_flag[t][1], odd_flag[t][0], 2'b00, armed[t]};
+          if (arm_unsettled(t)) care[0] = 0;
+          seen = history_span(HISTORY_RUNNING + t, access_start, now);
+          if (seen == 2) care[1] = 0;
+          else value[1] = seen[0];
+          seen = history_span(HISTORY_READY + t, access_start, now);
+          if (seen == 2) care[2] = 0;
+          else value[2] = seen[0];
+          if (access_start < busy_until[t]) care[4:3] = 0;
+          if (!pointer_known[t] || access_start < busy_until[t]) care[13:8] = 0;
         end
         10'h0C2: begin
           value = corrected_low[t];
-          if (busy(t) || access_start < busy_until[t]) begin
+          if (access_start < busy_until[t]) begin
             care = 32'hFFFF_FF00;
             low = corrected_at_start[t] < corrected_low[t] ? corrected_at_start[t] : 0;
             high = 255;
@@ -856,7 +937,7 @@ package xch_model_pkg;
         end
         10'h0C3: begin
           value = uncorrectable_low[t];
-          if (busy(t) || access_start < busy_until[t]) begin
+          if (access_start < busy_until[t]) begin
             care = 32'hFFFF_FF00;
             low = uncorrectable_at_start[t] < uncorrectable_low[t] ? uncorrectable_at_start[t] : 0;
             high = 255;

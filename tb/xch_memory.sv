@@ -35,7 +35,11 @@ module xch_memory (
 
   function automatic logic [71:0] stored(int tile, logic [15:0] address);
     logic [71:0] word;
-    word = written[tile].exists(address) ? written[tile][address] : encode(fill(tile, address));
+
+    // index the table only behind exists(), because the simulator adds an
+    // all-zero entry for a word that a read expression merely names
+    word = encode(fill(tile, address));
+    if (written[tile].exists(address)) word = written[tile][address];
     if (error_mask[tile].exists(address)) word = word ^ error_mask[tile][address];
     return word;
   endfunction

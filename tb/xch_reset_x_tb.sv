@@ -163,7 +163,11 @@ module xch_reset_x_tb;
     .s_axi_rdata(rdata),
     .s_axi_rresp(rresp),
     .s_axi_rvalid(rvalid),
-    .s_axi_rready(rready)
+    .s_axi_rready(rready),
+    .mon_ctl(8'h00),
+    .mon_sts(),
+    .mon_site_ctl(),
+    .mon_site_sts(8'h00)
   );
 
   function automatic void fail(string message);

@@ -55,6 +55,11 @@ module xch_tb;
   logic s_axi_rvalid;
   logic s_axi_rready;
 
+  logic [7:0] mon_ctl;
+  logic [7:0] mon_sts;
+  logic [7:0] mon_site_ctl;
+  logic [7:0] mon_site_sts;
+
   xch_model model;
 
   // clocks from one time base, clk_axi rising on even clk_core edges; in
@@ -217,7 +222,11 @@ module xch_tb;
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
     .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready)
+    .s_axi_rready(s_axi_rready),
+    .mon_ctl(mon_ctl),
+    .mon_sts(mon_sts),
+    .mon_site_ctl(mon_site_ctl),
+    .mon_site_sts(mon_site_sts)
   );
 
   xch_memory memory (
@@ -282,6 +291,40 @@ module xch_tb;
       model.step(cycle, lane_in, mem_rd_data, sync_ack, rst_core_n, rst_axi_n, lane_out, mem_rd_en, mem_rd_addr,
                  mem_wr_en, mem_wr_addr, mem_wr_data, sync_req);
   end
+
+  // monitor lines
+  // outside their own test the lines take a new value once a cycle at an
+  // offset that wanders over the cycle, so no clock times them, and both far
+  // pins are checked after each change and before every clk_core edge
+  bit monitor_free;
+  longint monitor_checks;
+
+  function automatic void check_monitor(string state);
+    monitor_checks++;
+    if (mon_site_ctl !== mon_ctl)
+      fail($sformatf("cycle %0d: %s: mon_site_ctl %h for mon_ctl %h", cycle, state, mon_site_ctl, mon_ctl));
+    if (mon_sts !== mon_site_sts)
+      fail($sformatf("cycle %0d: %s: mon_sts %h for mon_site_sts %h", cycle, state, mon_sts, mon_site_sts));
+  endfunction
+
+  initial begin
+    logic [63:0] value;
+    mon_ctl = '0;
+    mon_site_sts = '0;
+    monitor_checks = 0;
+    forever begin
+      @(posedge bench_core);
+      if (!monitor_free) continue;
+      value = {mon_ctl, mon_site_sts, 32'(cycle), 16'h3C5A} * 64'h9E37_79B9_7F4A_7C15;
+      #(0.1 + 0.001 * value[63:55]);
+      mon_ctl = value[31:24];
+      mon_site_sts = value[23:16];
+      #0.01;
+      check_monitor("free-running");
+    end
+  end
+
+  always @(posedge sample_core) check_monitor("at the clock edge");
 
   always @(posedge bench_core) begin
     if (cycle > watchdog_cycles) begin
@@ -446,6 +489,7 @@ module xch_tb;
     tree.answering = 1;
     for (int t = 0; t < 8; t++) arm(t);
     wait_phases(1);
+    for (int t = 0; t < 8; t++) check_register(tile_register(t, 'hC1));
     wait_settled();
     if (model.transfer_cycles != 8 * 2048)
       fail($sformatf("workload ran %0d transfer cycles", model.transfer_cycles));
@@ -858,11 +902,14 @@ module xch_tb;
     for (int t = 0; t < 8; t++) check_tile_state(t);
 
     // each tile alone in the mask, so its own sync_rdy times the request
-    // that follows its first phase
+    // that follows its first phase; STATUS is read back to back over both
+    // phases and the gap between them
     for (int t = 0; t < 8; t++) begin
       write_register(16'h0004, 32'h1 << t);
       phases = model.phases_started;
       arm(t);
+      for (int i = 0; i < 40 && (model.phases_started < phases + 2 || model.busy(t)); i++)
+        check_register(tile_register(t, 'hC1));
       wait_phases(phases + 2);
       wait_settled();
       check_tile_state(t);
@@ -958,7 +1005,6 @@ module xch_tb;
     if (resp != 2'b00 || dropped) fail($sformatf("cycle %0d: SYNC_MASK write answered %0d", cycle, resp));
     model.sync_mask = mask;
     model.mask_pending = 0;
-    model.sync_changed_at = cycle;
   endtask
 
   // sync_req low from edge A+1 to A+8 and high again at A+9: a mask write
@@ -1353,6 +1399,7 @@ module xch_tb;
     wait_phases(phases + 1);
     arm(3, 0);
     arm(3);
+    while (model.busy(3)) check_register(tile_register(3, 'hC1));
     wait_settled();
     check_tile_state(3);
 
@@ -1455,6 +1502,66 @@ module xch_tb;
     for (int t = 0; t < 8; t++) check_tile_state(t);
   endtask
 
+  // monitor lines, each alone at 1 and at 0, then all of them, with the
+  // status lines on the complement; every far pin is checked 10 ps after
+  // its change, with no clock edge anywhere in the sweep
+  task automatic sweep_monitor(string state);
+    logic [7:0] patterns [$];
+    longint start;
+    patterns = {8'h00, 8'hFF};
+    for (int b = 0; b < 8; b++) patterns.push_back(8'h01 << b);
+    for (int b = 0; b < 8; b++) patterns.push_back(~(8'h01 << b));
+    @(posedge bench_core);
+    #0.05;
+    start = cycle;
+    foreach (patterns[i]) begin
+      mon_ctl = patterns[i];
+      mon_site_sts = ~patterns[i];
+      #0.01;
+      check_monitor(state);
+    end
+    if (cycle != start) fail($sformatf("cycle %0d: a clock edge fell inside the %s sweep", cycle, state));
+  endtask
+
+  task automatic reset_sweep(bit core, bit axi_domain, string state);
+    axi_align();
+    if (core) rst_core_n = 0;
+    if (axi_domain) rst_axi_n = 0;
+    sweep_monitor({state, ", first cycle"});
+    wait_cycles(16);
+    sweep_monitor(state);
+    #0.1;
+    rst_core_n = 1;
+    rst_axi_n = 1;
+    wait_cycles(4);
+  endtask
+
+  task automatic test_monitor();
+    sweep_monitor("out of reset");
+    reset_sweep(1, 0, "rst_core_n low");
+    reset_sweep(0, 1, "rst_axi_n low");
+    reset_sweep(1, 1, "both resets low");
+    check_register(16'h0000);
+
+    // test mode, shift and capture, with both reset pins low and then high
+    axi_align();
+    rst_core_n = 0;
+    rst_axi_n = 0;
+    wait_cycles(16);
+    test_mode = 1;
+    scan_clocking = 1;
+    scan_en = 1;
+    sweep_monitor("shift in reset");
+    scan_en = 0;
+    sweep_monitor("capture in reset");
+    #0.1;
+    rst_core_n = 1;
+    rst_axi_n = 1;
+    wait_cycles(4);
+    sweep_monitor("capture");
+    $display("monitor lines: %0d checks", monitor_checks);
+  endtask
+
   initial begin
     rst_core_n = 0;
     rst_axi_n = 0;
@@ -1464,6 +1571,7 @@ module xch_tb;
     scan_in = '0;
     watchdog_cycles = 80000;
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    monitor_free = test != "monitor";
     model = new();
     start_up();
     case (test)
@@ -1476,14 +1584,16 @@ module xch_tb;
       "streams": test_streams();
       "descriptors": test_descriptors();
       "testmode": test_scan_clocking();
+      "monitor": test_monitor();
       default: fail($sformatf("unknown test %s", test));
     endcase
     tree.answering = 0;
     wait_settled();
     wait_cycles(40);
     if (model.access_active) fail("an access was left open");
-    $display("test %s: %0d clk_core cycles, %0d phases, %0d words sent, %0d words landed", test, cycle,
-             model.phases_started, model.words_sent, model.words_landed);
+    $display("test %s: %0d clk_core cycles, %0d phases, %0d words sent, %0d words landed, sync_req lag %s", test,
+             cycle, model.phases_started, model.words_sent, model.words_landed,
+             model.request_lag() > 0 ? $sformatf("%0d", model.request_lag()) : "not yet seen");
     if (xch_report_pkg::failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d mismatches)", xch_report_pkg::failures);
     $finish;
