@@ -154,10 +154,10 @@ foreach row [lsort -index 0 [lsort -integer -index 1 [dict keys $rows]]] {
   puts $out "via [lreplace $row 1 1] [dict get $rows $row]"
 }
 
-# keep-outs
-# the monitor's keep-out blocks cells and the metal below M6, and its bump
-# pad blocks the mesh
-puts $out "# keepout layers x_low y_low x_high y_high"
+# monitor site
+# the keep-out blocks cells and the metal below M6 (the M1 obstruction), the
+# window holds no cluster metal on M6 to M9 (the M6 obstruction), and the
+# monitor's bump pad no M8 or M9 (the M9 obstruction that is not the window)
 set keepouts {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -167,15 +167,54 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   dict lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] cells
 }
-set monitor_pad {}
+set roles {}
 dict for {box layers} $keepouts {
-  puts $out "keepout [join [lsort -dictionary $layers] ,] [join [lmap value $box {um $value}]]"
-  if {"M9" in $layers} {
-    set monitor_pad $box
+  if {"M1" in $layers} {
+    dict set roles monitor_keepout $box
+  } elseif {"M6" in $layers} {
+    dict set roles monitor_window $box
+  } elseif {"M9" in $layers} {
+    dict set roles monitor_pad $box
   }
 }
-if {$monitor_pad eq ""} {
-  error "no M9 keep-out marks the monitor's bump pad"
+foreach role {monitor_keepout monitor_window monitor_pad} {
+  if {![dict exists $roles $role]} {
+    error "no obstruction of the final database marks the $role"
+  }
+}
+puts $out "# keepout name layers x_low y_low x_high y_high"
+dict for {box layers} $keepouts {
+  set name obstruction
+  dict for {role role_box} $roles {
+    if {$role_box eq $box} {
+      set name $role
+    }
+  }
+  puts $out "keepout $name [join [lsort -dictionary $layers] ,] [join [lmap value $box {um $value}]]"
+}
+set monitor_pad [dict get $roles monitor_pad]
+
+# monitor ground
+# the M6 VSS straps across the keep-out, cut to it, which the abstract gives
+# as VSS pin shapes for the monitor to reach from below
+lassign [dict get $roles monitor_keepout] keep_x1 keep_y1 keep_x2 keep_y2
+puts $out "# monitor_ground net layer x_low y_low x_high y_high"
+set pieces 0
+foreach wire [[$block findNet VSS] getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+    set x1 [expr {max([$box xMin], $keep_x1)}]
+    set y1 [expr {max([$box yMin], $keep_y1)}]
+    set x2 [expr {min([$box xMax], $keep_x2)}]
+    set y2 [expr {min([$box yMax], $keep_y2)}]
+    if {$x1 < $x2 && $y1 < $y2} {
+      puts $out "monitor_ground VSS M6 [um $x1] [um $y1] [um $x2] [um $y2]"
+      incr pieces
+    }
+  }
+}
+if {!$pieces} {
+  error "no M6 VSS strap crosses the monitor keep-out"
 }
 
 # bump pads

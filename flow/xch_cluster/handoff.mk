@@ -1,52 +1,138 @@
 # the cluster's hand-off to the chip top, from its final database
 ifeq ($(BLOCK),xch_cluster)
 handoff_dir := $(BUILD)/handoff
+views_dir := $(BUILD)/views
 VIEW_THREADS ?= 4
 SIGNOFF_IR_DIR ?= build/signoff/xch_cluster/ir
+TILE_SIGNOFF_IR_DIR ?= build/signoff/xch_tile/ir
 TCLSH ?= tclsh
+handoff_modes := func shift
+handoff_corners := SS TT FF
 
-handoff_views := $(foreach corner,SS TT FF,$(handoff_dir)/xch_cluster_$(corner).lib) \
+handoff_views := $(foreach corner,$(handoff_corners),$(handoff_dir)/xch_cluster_$(corner).lib) \
                  $(handoff_dir)/xch_cluster.lef $(handoff_dir)/xch_cluster.v
-handoff_files := $(handoff_views) $(handoff_dir)/xch_cluster.gds $(handoff_dir)/xch_cluster.spef \
-                 $(foreach mode,func shift,$(handoff_dir)/xch_cluster.$(mode).sdc) $(handoff_dir)/xch_cluster.grid.txt \
-                 $(handoff_dir)/xch_cluster.ir.txt $(handoff_dir)/xch_cluster.scan_chains.txt
+handoff_constraints := $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(handoff_dir)/xch_cluster.$(mode).$(corner).sdc))
+handoff_files := $(handoff_views) $(handoff_constraints) $(handoff_dir)/xch_cluster.gds $(handoff_dir)/xch_cluster.spef \
+                 $(handoff_dir)/xch_cluster.grid.txt $(handoff_dir)/xch_cluster.ir.txt $(handoff_dir)/xch_cluster.scan_chains.txt
+handoff_checks := $(views_dir)/abstract_check.txt $(views_dir)/abstract_check_moved_pin.txt \
+                  $(views_dir)/constraints.txt $(views_dir)/boundary.txt
 
-.PHONY: handoff
-handoff: $(handoff_files)
+.PHONY: handoff abstract-check handoff-timing
+handoff: $(handoff_files) $(handoff_checks)
 
-$(handoff_dir) $(BUILD)/views:
+$(handoff_dir) $(views_dir):
 	mkdir -p $@
 
 $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 # timing views, one session a corner, then the abstract and the netlist
 $(handoff_dir)/xch_cluster_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/xch_cluster/views.tcl $(cluster_stage_inputs) \
-                                  $(TILE_BUILD)/views/xch_tile_%.lib | $(handoff_dir) $(BUILD)/views
+                                  $(TILE_BUILD)/views/xch_tile_%.lib | $(handoff_dir) $(views_dir)
 	VIEW_CORNER=$* VIEW_THREADS=$(VIEW_THREADS) $(call lay_out,views_$*,views)
 
 $(handoff_dir)/xch_cluster.lef $(handoff_dir)/xch_cluster.v: $(handoff_dir)/xch_cluster_SS.lib ;
 
-# layout, parasitics and constraints as the flow and the repository hold them
+# layout and parasitics as the flow holds them
 $(handoff_dir)/xch_cluster.gds: $(BUILD)/final.gds | $(handoff_dir)
 	cp $< $@
 
 $(handoff_dir)/xch_cluster.spef: $(BUILD)/final.spef | $(handoff_dir)
 	cp $< $@
 
-$(handoff_dir)/xch_cluster.%.sdc: constraints/xch_cluster.%.sdc | $(handoff_dir)
-	cp $< $@
+# abstract against the layout
+# the check must pass on the abstract and fail on a copy with one pin moved
+# onto a VSS strap; the layout must hold the eight tiles merged
+abstract-check: $(views_dir)/abstract_check.txt $(views_dir)/abstract_check_moved_pin.txt
+
+abstract_check = $(PYTHON_EXE) checks/abstract_check.py --lef $(1) --gds $(BUILD)/final.gds --def $(BUILD)/final.def \
+                   --block xch_tile 8 $(TILE_BUILD)/final.def
+
+$(views_dir)/abstract_check.txt: $(handoff_dir)/xch_cluster.lef $(BUILD)/final.gds $(BUILD)/final.def $(TILE_BUILD)/final.def \
+                                 checks/abstract_check.py | $(views_dir)
+	$(call abstract_check,$<) > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+$(views_dir)/moved_pin.lef: $(handoff_dir)/xch_cluster.lef tests/cases/moved_pin_lef.py | $(views_dir)
+	$(PYTHON_EXE) tests/cases/moved_pin_lef.py $< $@
+
+$(views_dir)/abstract_check_moved_pin.txt: $(views_dir)/moved_pin.lef $(BUILD)/final.gds $(BUILD)/final.def $(TILE_BUILD)/final.def \
+                                           checks/abstract_check.py
+	if $(call abstract_check,$<) > $@.part; then cat $@.part; echo "the abstract check passed a moved pin"; exit 1; fi
+	grep -F 'mon_site_ctl[0] on M6' $@.part || { cat $@.part; echo "the abstract check did not name the moved pin"; exit 1; }
+	mv $@.part $@
+
+# constraints of each mode and corner
+# resolved in a timing of the hand-off netlist and parasitics, in the timer
+# that sign-off runs, which also writes them back as it read them; both are
+# then timed in fresh sessions, and the resolved ones must give each port
+# group's worst slack within 1 ps of the ones as read. The Liberty view of
+# each corner is timed with the resolved functional ones in a top of its own.
+handoff_timing = HANDOFF_MODEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_DIR=$(handoff_dir) HANDOFF_SUMMARY=$(4) \
+                   TILE_VIEWS=$(TILE_BUILD)/views HANDOFF_TOP=$(views_dir)/xch_cluster_view_$(2).v $(5) \
+                   $(STA) -no_splash -threads 4 -exit flow/xch_cluster/handoff_timing.tcl > $(4:.txt=.log) 2>&1 || { tail -30 $(4:.txt=.log); exit 1; }
+handoff_timing_inputs := $(handoff_dir)/xch_cluster.v $(handoff_dir)/xch_cluster.spef flow/xch_cluster/handoff_timing.tcl \
+                         flow/xch_cluster/port_groups.tcl flow/common/kit.tcl
+
+define handoff_mode_corner
+$(handoff_dir)/xch_cluster.$(1).$(2).sdc: $(handoff_dir)/xch_cluster.v $(handoff_dir)/xch_cluster.spef $(TILE_BUILD)/views/xch_tile_$(2).lib \
+                                          constraints/xch_cluster.$(1).sdc flow/xch_cluster/handoff_sdc.tcl flow/common/kit.tcl \
+                                          | $(handoff_dir) $(views_dir)
+	SDC_MODE=$(1) SDC_CORNER=$(2) HANDOFF_DIR=$(handoff_dir) SDC_WRITTEN=$(views_dir)/xch_cluster.$(1).$(2).written.sdc \
+	  TILE_VIEWS=$(TILE_BUILD)/views $(STA) -no_splash -threads 4 -exit flow/xch_cluster/handoff_sdc.tcl \
+	  > $(views_dir)/handoff_sdc_$(1)_$(2).log 2>&1 || { tail -30 $(views_dir)/handoff_sdc_$(1)_$(2).log; exit 1; }
+
+$(views_dir)/xch_cluster.$(1).$(2).written.sdc: $(handoff_dir)/xch_cluster.$(1).$(2).sdc ;
+
+$(views_dir)/xch_cluster.$(1).$(2).read.txt: $(views_dir)/xch_cluster.$(1).$(2).written.sdc $(handoff_timing_inputs) \
+                                             $(TILE_BUILD)/views/xch_tile_$(2).lib
+	$$(call handoff_timing,netlist,$(2),$$<,$$@)
+
+$(views_dir)/xch_cluster.$(1).$(2).resolved.txt: $(handoff_dir)/xch_cluster.$(1).$(2).sdc $(views_dir)/xch_cluster.$(1).$(2).read.txt \
+                                                 $(handoff_timing_inputs) $(TILE_BUILD)/views/xch_tile_$(2).lib
+	$$(call handoff_timing,netlist,$(2),$$<,$$@,HANDOFF_MATCH=$(views_dir)/xch_cluster.$(1).$(2).read.txt)
+endef
+$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(eval $(call handoff_mode_corner,$(mode),$(corner)))))
+
+$(views_dir)/xch_cluster.func.%.view.txt: $(handoff_dir)/xch_cluster.func.%.sdc $(handoff_dir)/xch_cluster_%.lib $(handoff_timing_inputs)
+	$(call handoff_timing,view,$*,$<,$@)
+
+# tables
+# worst slack of each port group, mode and corner with the constraints as
+# read, then as resolved, on the hand-off netlist (boundary paths), and on
+# the Liberty view of the corner
+handoff_table = awk 'BEGIN { print "\# generated by flow/xch_cluster/handoff.mk from the timing of the hand-off constraints"; \
+                             print "\# mode corner group, then setup and hold slack (ps) $(2)" } \
+                  FNR == 1 { file = FILENAME; sub(/.*\//, "", file); split(file, name, "."); key_head = name[2] " " name[3] } \
+                  /^[a-z]/ { if (NF != 3) { print FILENAME ":" FNR ": unparsed line" > "/dev/stderr"; exit 1 } \
+                             key = key_head " " $$1; if (!(key in row)) order[++rows] = key; row[key] = row[key] " " $$2 " " $$3 } \
+                  END { for (i = 1; i <= rows; i++) { if (split(row[order[i]], fields, " ") != $(3)) { \
+                          print order[i] ": figures missing" > "/dev/stderr"; exit 1 } \
+                        print order[i] row[order[i]] } }' $(1)
+
+handoff-timing: $(views_dir)/constraints.txt $(views_dir)/boundary.txt
+
+$(views_dir)/constraints.txt: $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
+                                $(foreach kind,read resolved,$(views_dir)/xch_cluster.$(mode).$(corner).$(kind).txt)))
+	$(call handoff_table,$^,as read and as resolved,4) > $@.part
+	mv $@.part $@
+
+$(views_dir)/boundary.txt: $(foreach corner,$(handoff_corners),$(foreach kind,read view,$(views_dir)/xch_cluster.func.$(corner).$(kind).txt))
+	$(call handoff_table,$^,on the hand-off netlist and on the Liberty view,4) > $@.part
+	mv $@.part $@
 
 $(handoff_dir)/xch_cluster.grid.txt: $(BUILD)/final.odb flow/xch_cluster/grid.tcl | $(handoff_dir)
 	$(call lay_out,grid)
 
-# the IR map reduces the voltage maps of the cluster's whole sign-off run,
-# which must have judged this final layout
-$(SIGNOFF_IR_DIR)/%.voltage.csv:
-	@echo "no sign-off voltage map $@: run the cluster's whole sign-off on this layout first"; exit 1
+# IR map
+# the cluster's voltage maps at its tiles' pins and in the spine, plus the
+# tile's own maps at each of the eight copies; both whole sign-off runs must
+# have judged the layouts handed off
+$(SIGNOFF_IR_DIR)/%.voltage.csv $(TILE_SIGNOFF_IR_DIR)/%.voltage.csv:
+	@echo "no sign-off voltage map $@: run the whole sign-off of its level on this layout first"; exit 1
 
-$(handoff_dir)/xch_cluster.ir.txt: $(foreach net,VDD VSS,$(SIGNOFF_IR_DIR)/$(net).voltage.csv) $(BUILD)/final.def \
-                                   flow/xch_cluster/ir_map.tcl | $(handoff_dir)
-	$(TCLSH) flow/xch_cluster/ir_map.tcl $(BUILD)/final.def $(SIGNOFF_IR_DIR) $@
+$(handoff_dir)/xch_cluster.ir.txt: $(foreach net,VDD VSS,$(SIGNOFF_IR_DIR)/$(net).voltage.csv $(TILE_SIGNOFF_IR_DIR)/$(net).voltage.csv) \
+                                   $(BUILD)/final.def $(TILE_BUILD)/final.def flow/xch_cluster/ir_map.tcl | $(handoff_dir)
+	$(TCLSH) flow/xch_cluster/ir_map.tcl $(BUILD)/final.def $(TILE_BUILD)/final.def $(SIGNOFF_IR_DIR) $(TILE_SIGNOFF_IR_DIR) $@
 
 # chain order
 # the tiles' chains, which checks/scan.mk places at scan_in[7t] to

@@ -73,11 +73,125 @@ if {$corners eq "SS"} {
     $pin setPlacementStatus FIRM
   }
 
-  # every layer in use is blocked whole; the netlist refers to the tile by
-  # its module name and leaves out the filler and tap cells, which have no
-  # signal pins
-  write_abstract_lef -bloat_occupied_layers $handoff/xch_cluster.lef
-  name_generator $handoff/xch_cluster.lef "# %s"
+  # monitor ground
+  # the M6 VSS straps that cross the keep-out, cut to it, are a second VSS
+  # pin, which the monitor reaches from below; the keep-out is the M1
+  # obstruction, and the window is already cut out of the straps
+  set keepout {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M1"} {
+      set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$keepout eq ""} {
+    error "no M1 obstruction marks the monitor keep-out"
+  }
+  lassign $keepout keep_x1 keep_y1 keep_x2 keep_y2
+  set ground [odb::dbBPin_create [$block findBTerm VSS]]
+  set pieces 0
+  foreach wire [[$block findNet VSS] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      set x1 [expr {max([$box xMin], $keep_x1)}]
+      set y1 [expr {max([$box yMin], $keep_y1)}]
+      set x2 [expr {min([$box xMax], $keep_x2)}]
+      set y2 [expr {min([$box yMax], $keep_y2)}]
+      if {$x1 < $x2 && $y1 < $y2} {
+        odb::dbBox_create $ground [$box getTechLayer] $x1 $y1 $x2 $y2
+        incr pieces
+      }
+    }
+  }
+  if {!$pieces} {
+    error "no M6 VSS strap crosses the monitor keep-out"
+  }
+  $ground setPlacementStatus FIRM
+  puts "monitor ground: $pieces M6 VSS strap pieces over the keep-out"
+
+  # obstructions
+  # the writer blocks each layer in use over the whole die. Its blockage is
+  # replaced by the die less what the chip must reach: the database's own
+  # obstructions of each layer (keep-out, window and pad), the keep-out on
+  # the implant layers, which hold no cell there, and the pin shapes inside
+  # the keep-out, which a blockage over them would make unreachable.
+  proc cut {rects hole} {
+    lassign $hole hole_x1 hole_y1 hole_x2 hole_y2
+    set result {}
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if {$hole_x1 >= $x2 || $hole_x2 <= $x1 || $hole_y1 >= $y2 || $hole_y2 <= $y1} {
+        lappend result $rect
+        continue
+      }
+      set low [expr {max($y1, $hole_y1)}]
+      set high [expr {min($y2, $hole_y2)}]
+      if {$y1 < $low} { lappend result [list $x1 $y1 $x2 $low] }
+      if {$high < $y2} { lappend result [list $x1 $high $x2 $y2] }
+      if {$x1 < $hole_x1} { lappend result [list $x1 $low $hole_x1 $high] }
+      if {$hole_x2 < $x2} { lappend result [list $hole_x2 $low $x2 $high] }
+    }
+    return $result
+  }
+
+  set holes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict lappend holes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box xMin] >= $keep_x1 && [$box xMax] <= $keep_x2 && [$box yMin] >= $keep_y1 && [$box yMax] <= $keep_y2} {
+          dict lappend holes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+
+  set lef $handoff/xch_cluster.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set in [open $lef]
+  set text [read $in]
+  close $in
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text section]} {
+    error "the abstract has no obstruction section"
+  }
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set obstructions "\n  OBS\n"
+  foreach layer [regexp -all -inline {LAYER \S+ ;} [string range $text {*}$section]] {
+    set name [lindex $layer 1]
+    set rects [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    set type [[$tech findLayer $name] getType]
+    if {$type eq "IMPLANT"} {
+      set layer_holes [list $keepout]
+    } elseif {$type eq "ROUTING"} {
+      set layer_holes {}
+      if {[dict exists $holes $name]} {
+        set layer_holes [dict get $holes $name]
+      }
+    } else {
+      error "the abstract blocks $name, a layer of type $type"
+    }
+    set areas [lmap hole $layer_holes { lassign $hole x1 y1 x2 y2; list [expr {($x2 - $x1) * ($y2 - $y1)}] $hole }]
+    foreach hole [lsort -integer -decreasing -index 0 $areas] {
+      set rects [cut $rects [lindex $hole 1]]
+    }
+    append obstructions "    LAYER $name ;\n"
+    foreach rect [lsort -integer -index 0 [lsort -integer -index 1 $rects]] {
+      append obstructions "     RECT [join [lmap value $rect { format %.3f [expr {double($value) / $dbu}] }]] ;\n"
+    }
+  }
+  append obstructions "  END\n"
+  set out [open $lef w]
+  puts -nonewline $out [string replace $text {*}$section $obstructions]
+  close $out
+  name_generator $lef "# %s"
+
+  # the netlist refers to the tile by its module name and leaves out the
+  # filler and tap cells, which have no signal pins
   set physical {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
