@@ -105,12 +105,55 @@ Cluster ports
      - east
      - clk_axi
      - AXI4-Lite slave, 16-bit byte address, 32-bit data
+   * - ``mon_ctl[7:0]``
+     - in
+     - east
+     - async
+     - monitor control from the chip
+   * - ``mon_site_ctl[7:0]``
+     - out
+     - keep-out
+     - async
+     - ``mon_ctl`` passed to the monitor site
+   * - ``mon_site_sts[7:0]``
+     - in
+     - keep-out
+     - async
+     - monitor status from the monitor site
+   * - ``mon_sts[7:0]``
+     - out
+     - east
+     - async
+     - ``mon_site_sts`` passed to the chip
 
-Every output is driven by a register, or by a register through the scan
-output path, so no input reaches an output in the same cycle. Every data or
-address output is 0 in a cycle in which its valid or enable is 0 (a lane
-that does not send, a memory port that is idle, an AXI channel without a
-valid), and 0 during reset.
+Every output except the monitor lines is driven by a register, or by a
+register through the scan output path, so no input reaches an output in the
+same cycle. Every data or address output is 0 in a cycle in which its valid
+or enable is 0 (a lane that does not send, a memory port that is idle, an
+AXI channel without a valid), and 0 during reset.
+
+Monitor lines
+~~~~~~~~~~~~~
+
+The monitor lines join the chip to the process and thermal monitor, which
+the chip places in the cluster's keep-out. ``mon_site_ctl[i]`` follows
+``mon_ctl[i]``, and ``mon_sts[i]`` follows ``mon_site_sts[i]``, through
+buffers alone, with no register, reset or scan. They are the one exception
+to the rule above. They are the only paths from a cluster input to a cluster
+output, and they pass their inputs in every mode and during reset, so an
+output of these lines is 0 in reset only if its input is. The cluster gives
+the values no meaning.
+
+No cluster clock reaches the monitor, so the lines are asynchronous to every
+cluster clock. Each line is bounded at 250 ps from its input port to its
+output port at the slow corner, in the functional and shift modes alike,
+without reference to a clock, and has no hold check. The bits of one group
+can therefore change up to 250 ps apart at the far pins, and a group read
+while it changes can return neither the old value nor the new one (0x7F to
+0x80 can read 0xFF or 0x00). The monitor, for ``mon_site_ctl``, and the
+chip's voltage control, for ``mon_sts``, must read each group through a
+qualifier that changes only after the data has settled, or as a Gray-coded
+value, synchronized at the receiving end.
 
 Tile ports
 ----------
@@ -373,7 +416,10 @@ not armed moves its entry pointer to entry 0. A tile raises ``sync_rdy`` when
 it is armed, not running, and its entry pointer is on a transfer entry.
 The spine raises ``sync_req`` when every tile whose bit is set in
 ``SYNC_MASK`` has ``sync_rdy`` high, ``SYNC_MASK`` is not 0, and the
-hold-off that follows each release has ended. When the spine samples
+hold-off that follows each release has ended. ``sync_req`` follows this
+condition two edges later: when the last masked tile raises ``sync_rdy`` at
+edge E, ``sync_req`` is high from edge E+2, and a masked tile's ``sync_rdy``
+falling at edge E outside a release takes ``sync_req`` low at edge E+2. When the spine samples
 ``sync_ack`` high while ``sync_req`` is high, each tile whose mask bit is set
 and whose ``sync_rdy`` the spine sees high receives ``sync_go``. A tile outside the mask never receives ``sync_go``.
 A ``sync_ack`` sampled while ``sync_req`` is low releases no tile and sets
@@ -454,7 +500,8 @@ host can read is defined, except the schedule entries, descriptors and
 staging register, which hold unknown values until written.
 
 In test mode the synchronizer and reset pipeline outputs follow the reset
-pins directly.
+pins directly, and the clk_core side of the bridge is reset while either
+pin is low.
 
 AXI4-Lite slave
 ---------------

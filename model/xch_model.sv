@@ -30,9 +30,8 @@ package xch_model_pkg;
     // model allows this window after each
     int window_cycles = 16;
 
-    // sync_req follows the spine's condition by a lag that the interface does
-    // not give; the model keeps every lag from 1 to 8 cycles that the
-    // observed sync_req has not ruled out, so one lag must hold for all
+    // sync_req follows the spine's condition two edges later, as the
+    // interface gives it; the set of lags starts with that one alone
     bit [8:1] request_lags;
 
     int depth;
@@ -142,7 +141,7 @@ package xch_model_pkg;
       phases_started = 0;
       history_begun = 0;
       history_start = 0;
-      request_lags = '1;
+      request_lags = 8'b0000_0010;
       core_in_reset = 0;
       core_reset_start = -1000;
       core_reset_end = -1000;
