@@ -1505,7 +1505,10 @@ module xch_tb;
   // monitor lines, each alone at 1 and at 0, then all of them, with the
   // status lines on the complement; every far pin is checked 10 ps after
   // its change, with no clock edge anywhere in the sweep
-  task automatic sweep_monitor(string state);
+  // in shift, scan_en is high only between two clock edges, so that no
+  // register shifts: the netlist's scan flops would put chain data on the
+  // outputs, which the model does not follow
+  task automatic sweep_monitor(string state, bit shift = 0);
     logic [7:0] patterns [$];
     longint start;
     patterns = {8'h00, 8'hFF};
@@ -1514,12 +1517,14 @@ module xch_tb;
     @(posedge bench_core);
     #0.05;
     start = cycle;
+    scan_en = shift;
     foreach (patterns[i]) begin
       mon_ctl = patterns[i];
       mon_site_sts = ~patterns[i];
       #0.01;
       check_monitor(state);
     end
+    scan_en = 0;
     if (cycle != start) fail($sformatf("cycle %0d: a clock edge fell inside the %s sweep", cycle, state));
   endtask
 
@@ -1550,9 +1555,8 @@ module xch_tb;
     wait_cycles(16);
     test_mode = 1;
     scan_clocking = 1;
-    scan_en = 1;
-    sweep_monitor("shift in reset");
-    scan_en = 0;
+    wait_cycles(4);
+    sweep_monitor("shift in reset", 1);
     sweep_monitor("capture in reset");
     #0.1;
     rst_core_n = 1;
