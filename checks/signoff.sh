@@ -21,18 +21,29 @@ step() {
   fi
 }
 
+# RELEASE=1 runs both sign-offs against the release bars, with nothing open
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
+
 # tile to GDS and its views, then its sign-off
 step tile_layout make tile-final tile-gds tile-views tile-picture
-step tile_signoff signoff run signoff/xch_tile.toml -j 4
+step tile_signoff signoff run signoff/xch_tile.toml -j 4 "${release[@]}"
 
 # cluster to GDS, then its sign-off, which needs the tile's
 step cluster_layout make cluster-final cluster-gds cluster-picture
-step cluster_signoff signoff run signoff/xch_cluster.toml -j 4
+step cluster_signoff signoff run signoff/xch_cluster.toml -j 4 "${release[@]}"
 
 # the cluster's hand-off, whose IR map is read from that sign-off
 step handoff make tile-handoff cluster-handoff
 
 # the project's own scripts
+kit_lef=$FLOW_HOME/platforms/asap7/lef
+step cluster_monitor_site python3 checks/floorplan_check.py xch_cluster build/xch_cluster/final.def \
+  --lef "$kit_lef/asap7_tech_1x_201209.lef" --lef "$kit_lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+  --lef "$kit_lef/asap7sc7p5t_28_L_1x_220121a.lef" --lef "$kit_lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+  --lef build/xch_tile/xch_tile.lef --setup flow/xch_cluster/setup.tcl --stage routed
 step tile_scan_sim make tile-scan-sim
 step cluster_scan_sim make cluster-scan-sim
 step reset_x make reset-x

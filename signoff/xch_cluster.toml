@@ -94,19 +94,6 @@ lib = { slow = "build/xch_tile/views/xch_tile_SS.lib", typical = "build/xch_tile
 # both reset pins are asynchronous and enter only the first stages of the
 # reset synchronizers; in test mode the pins replace the synchronizer
 # outputs, which the shift mode times against scan_clk
-# in test mode the reset pins bypass the synchronizers and the tile reset
-# pipeline; in func test_mode is held at 0, which closes that bypass, but
-# the crossing search does not carry the held value through the bypass
-# gates that synthesis merged with the pipeline (an OA222 ahead of each
-# tile's rst_n), so it counts the pin as reaching the logic behind them
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["u_tile*.rst_n", "u_spine.u_lanes.egress_q", "u_spine.u_bridge.*", "u_spine.u_sync.*", "u_spine.u_cfg.*",
-      "u_spine.u_reset.core_stage_q", "u_spine.u_reset.bridge_stage_q"]
-modes = ["func"]
-reason = "reached only through the test-mode bypass, which test_mode at 0 closes in func"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_axi_n"]

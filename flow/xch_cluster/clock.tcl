@@ -65,13 +65,16 @@ report_bridge_skew "clock trees"
 # registers there at SS, so that the transfers between the two clocks see
 # no more skew than that of the trees themselves. They stand behind the
 # multiplexer, so that scan_clk, which takes the same tree in shift, is
-# delayed alike.
+# delayed alike. They are RVT, as the trees' buffers are: an SLVT chain
+# balanced at SS was 63 ps late at FF, where it loses less delay than the
+# clk_core tree, and the bridge's clk_core to clk_axi transfers missed hold
+# there (run m6).
 set axi_mux [$block findInst u_spine.u_clock.u_axi_mux.u_mux]
 set mux_net [[$axi_mux findITerm Y] getNet]
 set delay_location [lmap value [$axi_mux getLocation] { expr {double($value) / $dbu} }]
 set delay_buffers {}
 while {[bridge_latency clk_core arrival_max_rise] - [bridge_latency clk_axi arrival_max_rise] > 12} {
-  lappend delay_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$mux_net getName]] \
+  lappend delay_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$mux_net getName]] \
     -location $delay_location -buffer_name clk_axi_delay -net_name clk_axi_delay]
   estimate_parasitics -placement
 }

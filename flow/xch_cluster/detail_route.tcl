@@ -37,7 +37,9 @@ set memory_inputs [get_ports mem*_rd_data*]
 set_input_delay {*}$core -min -15 $lane_inputs
 set_input_delay {*}$core -min -25 $memory_inputs
 report_checks -from [concat $lane_inputs $memory_inputs] -path_delay min -format end -group_path_count 3
-repair_timing -setup_margin 10 -hold_margin 4 -max_buffer_percent 40
+# hold is kept 10 ps in hand: at 4 ps the bridge's clk_core to clk_axi
+# registers ended at +2.4 ps at FF in sign-off and -1.1 ps timed flat (run m5)
+repair_timing -setup_margin 10 -hold_margin 10 -max_buffer_percent 40
 set_input_delay {*}$core -min 0 [concat $lane_inputs $memory_inputs]
 report_checks -from $lane_inputs -path_delay min_max -format end
 report_checks -from $memory_inputs -path_delay min_max -format end

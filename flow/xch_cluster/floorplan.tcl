@@ -47,7 +47,11 @@ while 1 {
 # the north and south edges, which hold the memory ports' buffers and their
 # hold cells. Those keep a row off the tiles: with the top south row 0.2 um
 # from the tiles, the grid's M5 ends there stood too near the wires into
-# the tiles' pins. The tiles bring their own.
+# the tiles' pins. The tiles bring their own. The spine keeps a row off the
+# tiles too: the grid's M5 straps end short of a rail that touches a tile,
+# so the spine's edge rows had VDD rails with no via over the width of each
+# tile, and the broadcast registers on them read the cluster's worst drop
+# (2.34% at the west end, run m2).
 set row_height 0.27
 set site_width 0.054
 set core_south [expr {$row_height * ceil($least_edge / $row_height)}]
@@ -65,7 +69,7 @@ set south_edge [expr {($spine_low - $tile_height - $row_height) * $dbu}]
 set north_edge [expr {($spine_high + $tile_height + $row_height) * $dbu}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set in_spine [expr {[$box yMin] >= $spine_low * $dbu && [$box yMax] <= $spine_high * $dbu}]
+  set in_spine [expr {[$box yMin] >= ($spine_low + $row_height) * $dbu && [$box yMax] <= ($spine_high - $row_height) * $dbu}]
   if {!$in_spine && [$box yMax] > $south_edge && [$box yMin] < $north_edge} {
     odb::dbRow_destroy $row
   }

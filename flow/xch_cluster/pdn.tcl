@@ -61,31 +61,21 @@ add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -o
 # bump mesh
 # a VDD and a VSS strap under every bump row (M8) and column (M9), VDD 4 um
 # below or west of the bump centre and VSS 4 um above or east of it, so every
-# pad covers a strap of its own net, and a second pair halfway between bump
-# rows and columns; M8 and M9 carry nothing else, and the mesh at the bump
-# pitch alone left 2.3% of drop in the spine. Offsets count from the core's
-# corner.
+# pad covers a strap of its own net, and three more pairs between bump rows
+# and columns, every 12.5 um. M8 and M9 carry nothing else and take no strap
+# wider than 2 um, and in sign-off they are as thin as M7 (0.4 ohm a
+# square): with pairs every 25 um and second VDD straps beside the monitor,
+# the peak-exchange workload left 2.42% of VDD drop at the spine's west end,
+# half of it along the mesh. Offsets count from the core's corner.
 set mesh_width 2.0
 set mesh_spacing [expr {8.0 - $mesh_width}]
 set mesh_pitch [expr {$bump_pitch / 2}]
-add_pdn_stripe -grid cluster -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [expr {21.0 - $core_south}] -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid cluster -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [expr {21.0 - $core_west}] -starts_with POWER -extend_to_boundary
-
-# mesh beside the monitor
-# the bump rows and columns next to the monitor's site carry its share from
-# the four diagonal VDD bumps, so their VDD strap gets a second one beside it,
-# on the side away from VSS; M8 and M9 allow no strap wider than 2 um. The
-# gap is 2.4 um because the grid generator drops a strap nearer than that to
-# its neighbour without a message.
-set monitor_column [expr {round(($monitor_x - 25) / $bump_pitch)}]
-set monitor_row [expr {round(($monitor_y - 25) / $bump_pitch)}]
-set second_strap [expr {21.0 - $mesh_width - 2.4}]
-add_pdn_stripe -grid cluster -layer M8 -width $mesh_width -pitch $bump_pitch -nets VDD -number_of_straps 3 \
-  -offset [expr {$second_strap + ($monitor_row - 1) * $bump_pitch - $core_south}] -extend_to_boundary
-add_pdn_stripe -grid cluster -layer M9 -width $mesh_width -pitch $bump_pitch -nets VDD -number_of_straps 3 \
-  -offset [expr {$second_strap + ($monitor_column - 1) * $bump_pitch - $core_west}] -extend_to_boundary
+foreach start {21.0 33.5} {
+  add_pdn_stripe -grid cluster -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [expr {$start - $core_south}] -starts_with POWER -extend_to_boundary
+  add_pdn_stripe -grid cluster -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [expr {$start - $core_west}] -starts_with POWER -extend_to_boundary
+}
 
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}

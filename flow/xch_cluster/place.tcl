@@ -423,6 +423,15 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+
+# the nets between the ports and their buffers are kept as well: the repair
+# at the tree had moved a reset bypass onto the rst_core_n port net itself
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match clk_* [$bterm getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 global_connect
 detailed_placement
 
