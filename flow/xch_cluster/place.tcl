@@ -199,8 +199,14 @@ global_connect
 # their own side of the keep-out, at a height that follows the trunk's so
 # that these buffers spread over the spine. The inverter behind each
 # broadcast register drives the half of the trunk on its side of the
-# spine's middle, from beside the register, and a repeater at the first
-# column buffer of the other half drives the rest. A local lane's register
+# spine's middle, from beside the register, and a repeater drives the
+# rest. Above and below the keep-out the repeater stands at the spine's
+# middle, so that each stage drives half the trunk: at the first column
+# buffer of the other half, up to 195 um from an inverter at the spine's
+# west end, its input had 0.32 ns edges (run c12). At the keep-out's
+# height it stands at that first column buffer, since from the middle its
+# M6 and M7 run over the keep-out to the split buffers of the east column
+# had 0.31 ns edges (run c13). A local lane's register
 # sits in its band by the tile, up to 80 um off its trunk's height, and its
 # inverter alone drove that drop and both runs along the trunk with 0.51 ns
 # edges at the column buffers: there a second repeater at the trunk's
@@ -373,8 +379,12 @@ for {set bit 0} {$bit < 1024} {incr bit} {
   }
   set repeater {}
   if {[llength $far]} {
-    set far [lsort -real -index 0 $far]
-    set repeater_x [lindex $far [expr {$driver_west ? 0 : "end"}] 0]
+    if {$trunk_y > $keep_y1 - 2 && $trunk_y < $keep_y2 + 2} {
+      set far [lsort -real -index 0 $far]
+      set repeater_x [lindex $far [expr {$driver_west ? 0 : "end"}] 0]
+    } else {
+      set repeater_x $spine_middle
+    }
     set repeater [[buffer_sinks u_spine.u_lanes.broadcast_repeater_$bit $repeater_master $net \
       [lmap entry $far { lindex $entry 1 }] $repeater_x $trunk_y] getInst]
   }
