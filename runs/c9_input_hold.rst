@@ -1,5 +1,5 @@
 Hold margin at the cluster's inputs (c9)
-=======================================
+========================================
 
 Flat timing of c8 missed hold at FF by 2.5 ps in func and 3.1 ps in shift,
 on paths from the memory read-data ports to the tiles' input registers. The

@@ -64,6 +64,15 @@ placed blocks. A dash marks a figure that the run did not reach.
      - 0
      - 0
      - 2,271
+   * - t6
+     - xch_tile
+     - whole sign-off, SIGNOFF PASS, hold repaired with 10 ps in hand
+     - +43.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,275
    * - c1
      - xch_cluster
      - global route
@@ -154,6 +163,43 @@ placed blocks. A dash marks a figure that the run did not reach.
      - 0
      - 0
      - 3,073 top level
+   * - c11
+     - xch_cluster
+     - monitor site, kept reset bypass, grid; partial sign-off of m8
+     - +46.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - -
+   * - c12
+     - both levels
+     - clean rebuild on a new machine, whole sign-off, SIGNOFF PASS
+     - +46.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,075 top level
+   * - c13
+     - xch_cluster
+     - broadcast repeaters at the spine's middle, flow's final stage
+     - +32.4
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - -
+   * - c14
+     - xch_cluster
+     - repeaters at the middle outside the keep-out's height, whole
+       sign-off, SIGNOFF PASS
+     - +45.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 3,011 top level
 
 Records
 -------
@@ -165,6 +211,7 @@ Records
    t3_tile_outline
    t4_tile_grid
    t5_tile_signoff
+   t6_tile_hold_margin
    c1_cluster_first_route
    c2_broadcast_trees
    c3_cluster_detail_route
@@ -175,3 +222,6 @@ Records
    c8_flat_timing
    c9_input_hold
    c10_make_signoff
+   c11_cluster_closure
+   c12_clean_rebuild
+   c13_repeater_placement

@@ -4,19 +4,19 @@ xch_cluster,bench_local_latency_cycles,2
 xch_cluster,bench_local_latency_spread_cycles,0
 xch_cluster,bench_remote_latency_cycles,2
 xch_cluster,bench_send_words_per_kcycle,1000
-xch_cluster,cell_area_um2,3073.42
+xch_cluster,cell_area_um2,3011.41
 xch_cluster,core_area_um2,69434.4
 xch_cluster,die_area_um2,75000
-xch_cluster,excepted_endpoints,732
-xch_cluster,exceptions,8
-xch_cluster,hold_slack_ns,0.012586
-xch_cluster,max_delays_ns,0.88888
+xch_cluster,excepted_endpoints,96
+xch_cluster,exceptions,16
+xch_cluster,hold_slack_ns,0.012002
+xch_cluster,max_delays_ns,1.13888
 xch_cluster,period_ns,0.88888
-xch_cluster,power_mw,58.4417
-xch_cluster,setup_slack_ns,0.024613
-xch_cluster,synth_cells,3862
-xch_cluster,timed_endpoints,28435
-xch_cluster,wire_length_um,903797
+xch_cluster,power_mw,64.4435
+xch_cluster,setup_slack_ns,0.045465
+xch_cluster,synth_cells,3893
+xch_cluster,timed_endpoints,28467
+xch_cluster,wire_length_um,903024
 xch_tile,bench_land_words_per_kcycle,2000
 xch_tile,bench_local_latency_cycles,2
 xch_tile,bench_local_latency_spread_cycles,0
