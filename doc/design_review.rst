@@ -2,10 +2,13 @@ Design review
 =============
 
 The plan was reviewed twice before design work, each time by readers who had
-no part in it and worked concrete cases through it. Each finding below has a
-failing case, its severity, the fix that the plan took or the reason for
-none, and the test or run that covers it. Rows R1 to R13 come from the first
-review and S1 to S4 from the second.
+no part in it and worked concrete cases through it, and the monitor site was
+reviewed in the same way when it was added. Each finding below has a failing
+case, its severity, the fix that the plan took or the reason for none, and
+the test or run that covers it. Rows R1 to R13 come from the first review, S1
+to S4 from the second and M1 to M4 from the review of the monitor site. Row B1
+is a fault that the crossing check and flat timing found in the netlist, and
+its fix changed the reset structure.
 
 .. list-table::
    :header-rows: 1
@@ -146,10 +149,12 @@ review and S1 to S4 from the second.
        to the chip's voltage control, and the chip cannot route over the
        cluster later.
      - high
-     - Open. The keep-out leaves no cluster VDD under the monitor's pad and
-       only M6 and M7 cross it. The supply stack and the routes to cluster
-       ports need the monitor's pin list, which the cluster does not have.
-     - listed open in the sign-off pending list until the pin list is known
+     - The cluster reserves a window for the monitor's supply stack, VSS pin
+       shapes for its ground and sixteen asynchronous lines to the east edge
+       (rows M1 to M4); a monitor that needs more changes the cluster's ports
+       and abstract.
+     - routed run and sign-off with the monitor site; listed in the sign-off
+       pending list until then
    * - S4
      - An AXI reset alone clears a participation mask held in clk_axi, so the
        next barrier releases no tile, or an empty mask raises ``sync_req``.
@@ -158,6 +163,60 @@ review and S1 to S4 from the second.
        the core reset; an empty mask never raises ``sync_req``.
      - bench run resets: AXI reset alone in mid-phase, then the next barrier
        releases every tile; bench run sync: empty mask
+   * - M1
+     - The monitor lines were budgeted as clk_core paths, but no cluster
+       clock reaches the monitor, and only each line's delay was bounded. A
+       read of ``mon_sts`` while it changes from 0x7F to 0x80 can return
+       0xFF or 0x00.
+     - high
+     - The lines are asynchronous: a port-to-port maximum delay of 250 ps at
+       SS without clock latency and no hold check, in both modes. The
+       integration notes require a qualifier or a Gray-coded value that the
+       receiving end synchronizes.
+     - sign-off timing of both modes: the sixteen port-to-port paths within
+       250 ps; the read rule in the integration notes
+   * - M2
+     - The bound in the shift mode named clk_core, which the shift
+       constraints do not define, so they fail to read or leave the lines
+       unconstrained in a signed-off mode.
+     - medium
+     - The port-to-port bound of M1 holds in both modes without a clock.
+     - sign-off constraint checks in the shift mode: every name matches and
+       every endpoint is constrained
+   * - M3
+     - An 8 by 8 um window on M6 and M7 takes 113 M6 and 65 M7 signal tracks
+       where about 400 broadcast trunks cross the keep-out on those layers
+       alone, raising their use there from about 75% to between 92% and 98%.
+     - medium
+     - The window is 4 by 4 um, the grid's straps stop at it, trunks that
+       would cross it jog around it on M7, and a global route with the window
+       in place is read before detailed routing.
+     - global route of the cluster with the window: M6 and M7 use over the
+       keep-out, then detailed routing with no violation
+   * - M4
+     - The Interface chapter says every output is driven by a register and
+       is 0 in reset, while the lines pass ``mon_ctl`` to ``mon_site_ctl`` in
+       the same cycle, in reset too.
+     - low
+     - The Interface chapter names the lines as the exception; the timing
+       views carry their sixteen arcs.
+     - bench: each line at 0 and 1, in reset too, checked at its far pin;
+       the timing views list the sixteen arcs
+   * - B1
+     - Synthesis merged the test-mode reset bypasses with the reset pipeline
+       into OA222 cells ahead of each tile's ``rst_n``. Their consensus term
+       kept ``rst_core_n`` sensitized with ``test_mode`` at 0, so case
+       analysis did not block the pin's path to the tiles. The crossing
+       check needed an entry for it, and the worst flat setup path (+9.7 to
+       +17.0 ps, runs c9 and c10) was this false path into ``u_tile4``.
+     - medium
+     - Every test-mode reset bypass (the three synchronizers, the spine's
+       core reset, each tile's reset and the bridge reset) is an
+       ``xch_test_mux``, a kept wrapper of one kit inverter and one AO22
+       cell, so ``test_mode`` at 0 ends the pin's path at the bypass cell.
+     - sign-off crossings in func without an entry for the bypass; flat
+       timing of both modes with no path from ``rst_core_n`` into a tile;
+       equivalence with the RTL
 
 Results
 -------
@@ -174,9 +233,11 @@ Results
        reset
    * - R3
      - the grid-only estimate read 3.08% at first and 1.59% on the final
-       grid; sign-off reads 1.81% on VDD and 1.96% on VSS at the top (run
-       c9), and read 1.14% and 1.15% within 25 um of the missing bump on the
-       same grid (run c4, c6)
+       grid; sign-off read 1.81% on VDD and 1.96% on VSS at the top (run
+       c9) with a bench that under-reported power, and reads 1.25% on VDD
+       and 1.48% on VSS on the 12.5 um mesh with the corrected power (run
+       c14); it read 1.14% and 1.15% within 25 um of the missing bump on
+       the earlier grid (runs c4, c6)
    * - R4
      - the four-state reset simulation passes, and fails on a copy whose read
        enable is not reset
@@ -201,4 +262,25 @@ Results
    * - R13
      - 59 chains of 500 to 515 flops, ratio 1.03
    * - S3
-     - open, listed in the sign-off pending list
+     - closed: the window, the VSS pin shapes and the sixteen lines are
+       built and signed off (runs c11 and c14); the pending list is empty
+   * - M1, M2
+     - the sixteen lines time within 250 ps at SS in both modes (74 to
+       166 ps in run c11, up to 168 ps in run c14); the sdc and constrained checks
+       pass in shift (runs c11, c14); the read rule
+       is in the integration notes
+   * - M3
+     - at global route M6 peaks at 48% of its free tracks across the
+       keep-out (47% at the window's columns) and M7 at 41%; detailed
+       routing ends with no violation, and the floorplan check finds no
+       metal in the window (runs c11, c12)
+   * - M4
+     - the Interface chapter names the exception; the monitor bench run
+       checks each line at 0 and 1 in and out of reset and in test mode, on
+       the RTL and the final netlists; every corner's Liberty view carries
+       the sixteen arcs
+   * - B1
+     - the crossing check passes with no entry for the bypass; flat setup
+       at SS went from +17.0 ps (c10) to +44.3 ps (m1, run c11), +43.3 ps
+       in runs c12 and c14, and its worst path is inside a tile;
+       equivalence and RTL checks pass

@@ -7,27 +7,104 @@ clusters, and what the cluster hands to chip integration.
 Placement
 ---------
 
-Every cluster origin lies on a 100 um grid of the chip. The die's width and
-height are multiples of the 50 um bump pitch, and the cluster's grid assumes
-bumps at (25 + 50i, 25 + 50j) um from its lower left corner, VDD where i + j
-is even. A 100 um step keeps that phase in every copy, so the keep-out of the
-process and thermal monitor sits under a VDD bump site in every cluster.
+The cluster is 300 by 250 um, six bump pitches by five. Every cluster origin
+must lie on a 100 um grid of the chip. The cluster's grid assumes bumps at
+(25 + 50i, 25 + 50j) um from its lower left corner, VDD where i + j is even.
+Any two origins on that grid differ by an even number of pitches in x and in
+y, so every copy sees the same phase and its monitor keep-out sits under a
+VDD bump site. Clusters stacked at their own height of 250 um, five pitches,
+would put every second copy's monitor site under a VSS bump.
 
-The monitor is placed by the chip in the 40 by 40 um keep-out of the spine.
-The cluster leaves no cells and no M1 to M5 wiring there, and no cluster VDD
-metal under the monitor's bump pad. The monitor's supply stack, its ground
-and its signal routes to cluster ports are not provided yet, because they
-need the monitor's pin list.
+The views and analyses are of the cluster as drawn (R0). Mirrored about the
+x axis (MX), the cluster keeps the bump phase, because its five bump rows lie
+symmetric about the middle one, which holds the monitor site (225, 125) um.
+Mirrored about the y axis (MY or R180), it does not, because each of its six
+bump columns maps onto a column of the other phase, and every supply strap
+would lie under a pad of the other net.
+
+Monitor site
+------------
+
+The chip places the process and thermal monitor in the cluster's keep-out,
+and the chip's voltage control reads it. The cluster does not have the
+monitor's pin list, so it reserves a supply path, a ground connection and
+sixteen signal lines for it. A monitor that needs more lines, another supply
+or a larger window changes the cluster's ports and abstract, so its layout,
+sign-off and hand-off must be run again.
+
+.. list-table:: Reserved for the monitor (cluster coordinates, um)
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Item
+     - Place
+     - Cluster content
+   * - keep-out
+     - x 205 to 245, y 105 to 145
+     - no cells and no cluster metal on M1 to M5; broadcast trunks and grid
+       straps cross it on M6 and M7, and the monitor lines enter it on M6
+   * - window
+     - x 223 to 227, y 123 to 127
+     - no cluster metal of any net on M6 to M9
+   * - monitor bump pad
+     - x 217 to 233, y 117 to 133
+     - no cluster metal on M8 or M9
+   * - ground
+     - the M6 VSS straps over the keep-out, outside the window
+     - VSS pin shapes of the abstract
+   * - ``mon_ctl[7:0]``, ``mon_sts[7:0]``
+     - east edge, y 108 to 141
+     - M6 pins
+   * - ``mon_site_ctl[7:0]``, ``mon_site_sts[7:0]``
+     - x 244, each on the track of its east pin
+     - M6 pin shapes
+
+The abstract leaves the keep-out open on M1 to M5 and the window open on M6
+to M9, and blocks the rest of the die on M1 to M9.
+
+Supply and ground
+~~~~~~~~~~~~~~~~~
+
+The monitor's VDD comes from its own bump at (225, 125) um, which feeds the
+monitor alone. The chip drops the monitor's supply stack from that pad to M5
+inside the keep-out, through the window on M6 and M7. The monitor's ground is
+the cluster's VSS. The chip connects it from below to the VSS pin shapes,
+which are the spine grid's 0.288 um M6 VSS straps, at a 5.4 um pitch, where
+they cross the keep-out outside the window.
+
+The cluster's IR analysis leaves out the monitor's current, both its VDD
+current and its return through the cluster's VSS straps. The chip must add
+that current to its own analysis of the VSS grid around the keep-out.
+
+Signal lines
+~~~~~~~~~~~~
+
+Each ``mon_site_`` pin is a small M6 shape 1 um inside the keep-out's east
+side, on the track of its east pin, so each line is one straight M6 run of
+about 56 um. The chip joins each ``mon_site_`` pin to the monitor's pin below
+M6 inside the keep-out, and routes the east pins to the voltage control.
+
+The lines are asynchronous to every cluster clock. Each is bounded at 250 ps
+port to port at the slow corner in both modes, with no hold check, as the
+Interface chapter gives under Monitor lines. The bits of one group may
+therefore arrive up to 250 ps apart, before any skew of the chip's own
+routes. The monitor and the voltage control must read the lines through a
+qualifier or a Gray-coded value that the receiving end synchronizes into its
+own clock, and never as a group of raw bits.
 
 Clocks
 ------
 
-clk_core and clk_axi arrive on separate pins of the east edge. clk_axi is
-clk_core divided by two at the chip clock generator, and its rising edges
-fall on alternate rising edges of clk_core. The bridge between them is timed
-as synchronous, with the two pins taken as aligned. Any misalignment at the
-pins comes out of the 8 ps hold and 27 ps setup uncertainty, so the chip must
-deliver the two edges within 8 ps of each other at the cluster's pins.
+clk_core, clk_axi and scan_clk are pins on the east edge, on M4 or M6 within
+the spine's height (y 76 to 174 um), with the rest of the east-edge group.
+clk_axi is clk_core divided by two at the chip clock generator, and its
+rising edges fall on alternate rising edges of clk_core. The bridge between
+them is timed as synchronous, with the two pins taken as aligned. Any
+misalignment at the pins comes out of the 8 ps hold and 27 ps setup
+uncertainty, so the chip must deliver the two edges within 8 ps of each
+other at the cluster's pins. Inside the cluster the clk_axi tree is built to
+the clk_core insertion delay at the bridge. There clk_axi arrives 2.3 ps
+after clk_core at SS and 16.2 ps after it at FF (run c6).
 
 scan_clk is used only in test mode, where ``test_mode`` switches both clock
 roots to it. ``test_mode`` must be static while any clock runs.
@@ -36,55 +113,205 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_axi_n`` are asynchronous at the pins and are
-synchronized inside the cluster on assertion and release. The clocks must run
-while either reset is low, for at least 16 clk_core cycles (``rst_core_n``)
-or eight clk_axi cycles (``rst_axi_n``). The AXI4-Lite manager must not start
-an access while ``rst_axi_n`` is low.
+synchronized inside the cluster on assertion and release, so the chip's reset
+distribution needs no timing relation to the cluster's clocks. The
+constraints bound each pin to the first stages of its synchronizers within
+888.88 ps, port to register without clock latency, and check no hold there.
+
+The clocks must run while either reset is low, for at least 16 clk_core
+cycles (``rst_core_n``) or eight clk_axi cycles (``rst_axi_n``). Lanes,
+memory enables and ``sync_req`` fall to 0 within eight clk_core cycles of the
+assertion of ``rst_core_n``. At power-up, with both resets low from the
+start, the lanes, memory enables, ``sync_req`` and the AXI ready and valid
+signals are defined and low from the eighth clk_core edge, and may be
+unknown before it (the four-state simulation, run c10). The AXI4-Lite manager must not start an
+access while ``rst_axi_n`` is low.
+
+In test mode the reset pins replace the synchronized resets. The shift mode
+times them against scan_clk with a 2 ns input budget, so the tester must
+drive them in step with scan_clk. The monitor lines are not reset.
 
 Sync tree
 ---------
 
 The chip sync tree samples ``sync_req`` and answers with a ``sync_ack`` that
-is high for one clk_core cycle. ``sync_req`` falls only at the second edge
-after the cluster samples ``sync_ack``, so the tree must ignore ``sync_req``
-in the two cycles that follow its acknowledge. The cluster keeps
-``sync_req`` low for eight cycles after each release.
+is high for one clk_core cycle. ``sync_req`` falls at the first edge after
+the cluster samples ``sync_ack``, which is the second edge after the tree
+launched it, so the tree must ignore ``sync_req`` in the two cycles that
+follow its acknowledge. The cluster keeps ``sync_req`` low for eight cycles
+after each release.
 
 Memory ports
 ------------
 
 Each tile's compute-tile memory sees one read port and two write ports.
-Requests are launched by clk_core registers in the tile. Read data must be
-valid at the tile's pins from the second edge after the request was launched
-until the third, within the 355 ps input budget. Both write ports may name the
-same address in one cycle only if the memory defines the outcome, because the
-cluster does not order them.
+Requests are launched by clk_core registers in the tile. For a request
+launched at edge n, the memory must launch the read word at edge n+2 so that
+it reaches the cluster's pins within the 355 ps input budget, and the tile
+captures it at edge n+3. Both write ports may name the same address in one
+cycle only if the memory defines the outcome, because the cluster does not
+order them.
+
+Port budgets
+------------
+
+Every synchronous port has a budget for the part of its cycle outside the
+cluster. An input delay runs from the reference clock edge to the data's
+arrival at the cluster's pin, and an output delay covers the chip's route and
+the setup of the register that captures the output. The minimum delays are
+0, so an input may change no earlier than the reference edge, and the chip's
+capture of an output may need no hold time beyond it.
+
+.. list-table:: Port budgets (ps)
+   :header-rows: 1
+   :widths: 18 22 22 19 19
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input
+     - Output
+   * - lanes
+     - ``lane_in``, ``lane_out``
+     - clk_core
+     - 485
+     - 445
+   * - memory ports
+     - ``mem<t>_*``
+     - clk_core
+     - 355
+     - 355
+   * - sync
+     - ``sync_ack``, ``sync_req``
+     - clk_core
+     - 400
+     - 400
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - clk_axi
+     - 890
+     - 890
+   * - scan, func
+     - ``scan_in``, ``scan_out``
+     - clk_core
+     - 50
+     - 50
+   * - scan, shift
+     - ``scan_in``, ``scan_out``
+     - scan_clk
+     - 2,000
+     - 2,000
+   * - resets, func
+     - ``rst_core_n``, ``rst_axi_n``
+     - none
+     - 888.88 to the synchronizers
+     -
+   * - resets, shift
+     - ``rst_core_n``, ``rst_axi_n``
+     - scan_clk
+     - 2,000
+     -
+   * - monitor lines
+     - ``mon_*``
+     - none
+     - 250 port to port
+     -
+
+In the shift mode the functional ports keep their budgets, counted against
+scan_clk. Every input is timed as driven by a BUFx4 cell of the kit
+(``BUFx4_ASAP7_75t_L``), and every output with a load of 3 fF, so the chip
+must drive the inputs at least that strongly and buffer each output near its
+pin.
+
+The reference edge is not the clock pin but the mean clock arrival at the
+cluster's registers of that clock, as the Timing views section below
+describes. The chip's clock tree must clock the registers on the other side
+of each port at that arrival. In run c8 the reference at FF was 270.3 ps in
+the cluster's own timing, where the tiles are blocks, and 260.7 ps with the
+tiles flattened, because at FF the clock reaches the tiles' registers about
+10 ps before the spine's.
+
+Checks run and not run
+----------------------
+
+The figures below are of the release layout: the tile of run t6 and the
+cluster of run c14, whose sign-off and flat timing were run on the build of
+commit b21cb6c. The release run rebuilds both from a clean checkout of the
+release commit (``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 48 18
+
+   * - Check
+     - Result
+     - Run
+   * - cluster sign-off, both modes, SS, TT and FF
+     - SIGNOFF PASS; setup +45.5 ps at SS, hold +12.0 ps at FF,
+       64.4 mW at peak exchange, worst slew 0.246 ns of 0.32
+     - c14
+   * - tile sign-off
+     - SIGNOFF PASS; setup +43.3 ps, hold +9.4 ps, 4.27 mW
+     - t6
+   * - static IR drop of the cluster at peak exchange
+     - 1.25% on VDD and 1.48% on VSS, against the 2.1% share
+     - c14
+   * - static IR drop of both levels at 1.25 times peak exchange
+     - VDD 1.81%, VSS 2.12%, against 3%
+     - c14
+   * - flat timing across the hierarchy
+     - setup +43.3 ps at SS; hold +9.4 ps (func) and +11.1 ps (shift) at FF
+     - c14
+   * - monitor lines, port to port at SS
+     - up to 168 ps of 250 ps
+     - c14
+   * - scan shift and capture simulation of the routed cluster
+     - 59 chains, 29,543 flops, 23,346,190 bits checked, no mismatch
+     - c14
+   * - four-state reset simulation
+     - pass
+     - c14
+
+The shift mode has no Liberty view, so the chip times scan shift on the
+netlist and SPEF of both levels. Capture is not a signed-off mode, and it is
+checked only by the scan simulation at the shift frequency. The DRC deck
+checks a sample of the die's windows (150 of 750 in run c6). LVS on ASAP7
+traces metal and vias to the cells' pins without extracting devices (run c6).
+The sign-off command judged the antenna check not applicable: the kit has
+no antenna rules (run c14). The
+IR analysis is static only, leaves out the monitor's current and enters each
+tile as one point, whose own drop is in the tile's sign-off. The tile's
+equivalence and RTL comparisons hold only with ``scan_en`` at 0, and the
+chains are covered by the scan simulation (run t6).
 
 Hand-off views
 --------------
 
 ``make cluster-handoff`` writes the cluster's hand-off from its final
-database into the ``handoff`` folder of the cluster's build. The tile's own
-views, which the cluster's layout and timing read, come from
+database into the ``handoff`` folder of the cluster's build and checks it.
+The tile's own views, which the cluster's layout and timing read, come from
 ``make tile-handoff`` and stay in the tile's build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 16 30 54
 
    * - View
      - File
      - Content
    * - GDS
      - ``xch_cluster.gds``
-     - the final layout, with its eight tiles merged
+     - the final layout, with the tile's layout merged into each of its eight
+       instances
    * - LEF
      - ``xch_cluster.lef``
-     - the abstract: signal pins on M3 to M6 at the die edges, VDD and VSS
-       pins on the M9 straps, and M1 to M9 blocked over the whole die
+     - the abstract: signal pins at the die edges and inside the keep-out,
+       VDD and VSS pins on the M9 straps, VSS pins on the M6 straps over the
+       keep-out, and obstructions that leave the monitor site open
    * - Liberty
      - ``xch_cluster_SS.lib``, ``xch_cluster_TT.lib``, ``xch_cluster_FF.lib``
-     - the timing model of each corner
+     - the timing model of each corner, with the sixteen arcs of the monitor
+       lines
    * - netlist
      - ``xch_cluster.v``
      - the final netlist, with each tile as an instance of module
@@ -93,17 +320,93 @@ views, which the cluster's layout and timing read, come from
      - ``xch_cluster.spef``
      - the final extraction of the cluster, in which each tile is a cell
    * - SDC
-     - ``xch_cluster.func.sdc``, ``xch_cluster.shift.sdc``
-     - the cluster's constraints of both modes, as committed
+     - ``xch_cluster.func.SS.sdc`` and the same for each mode (``func``,
+       ``shift``) and corner (SS, TT, FF)
+     - the constraints of the mode as its timing read them, with every port
+       budget resolved into a plain delay at that corner
    * - grid
      - ``xch_cluster.grid.txt``
-     - the straps, via arrays, keep-outs and bump pads of both supplies
+     - the straps, via arrays, monitor site, monitor ground and bump pads of
+       both supplies
    * - IR map
-     - ``xch_cluster.ir.txt``
-     - the worst static drop in every 25 um square at peak exchange
+     - ``xch_cluster.ir.txt``, ``xch_cluster.ir_VDD.csv.gz``,
+       ``xch_cluster.ir_VSS.csv.gz``
+     - the static drop of both levels at peak exchange, as worst points and
+       25 um squares, and at every supply terminal of the spine and the tiles
    * - scan chain order
      - ``xch_cluster.scan_chains.txt``
      - every chain from ``scan_in[N]`` to ``scan_out[N]``, flop by flop
+
+The figures below are of the first layout with the monitor site, before its
+whole sign-off run.
+
+Abstract
+~~~~~~~~
+
+The signal pins of the abstract are the die-edge pins on M3 to M6 and the
+sixteen ``mon_site_`` pins, which are M6 shapes of 70 by 32 nm inside the
+keep-out. VDD and VSS each have a pin on their M9 straps, where the bump
+pads land. VSS has a second pin for the monitor's ground, made of the
+0.288 um M6 VSS straps where they cross the keep-out, cut to it, in eight
+pieces, two of them either side of the window.
+
+The obstructions cover the die on every layer that the cluster uses (M1 to
+M9 and the threshold-voltage implant layers), less the openings below. Each
+opening is one of the database's own obstructions, so the abstract follows
+the floorplan. Pins at the die edges stay under the obstructions and are
+reached from outside the die. Cut layers are not blocked, because a via
+needs metal on both of its layers.
+
+.. list-table:: Openings of the abstract (cluster coordinates, um)
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Layers
+     - Opening
+     - For
+   * - M1 to M5, implants
+     - keep-out, x 205 to 245, y 105 to 145
+     - the monitor's cells and wiring
+   * - M6 and M7
+     - window, x 223 to 227, y 123 to 127
+     - the monitor's supply stack
+   * - M8 and M9
+     - bump pad, x 217 to 233, y 117 to 133, which holds the window
+     - the monitor's pad, under which the cluster draws no M8 or M9
+   * - M6
+     - every pin shape inside the keep-out
+     - the chip's via from below, which an obstruction over the pin would
+       refuse
+
+``make cluster-abstract-check``, which ``make cluster-handoff`` runs, holds
+the abstract to the final GDS and DEF. Every pin shape must lie on metal of
+its layer that carries the pin's name. Where a metal layer has neither
+obstruction nor pin, the layout must have no metal of that layer at any
+level of the hierarchy, and where an implant layer is open it must place no
+cell. Every routing blockage of the DEF must be open in the abstract. The
+same check counts the cells under each of the eight ``xch_tile`` instances
+of the GDS against the tile's DEF. The rule then moves ``mon_site_ctl[0]``
+0.8 um north, onto a VSS strap, in a copy of the abstract
+(``tests/cases/moved_pin_lef.py``) and requires the check to fail on that
+pin.
+
+.. list-table:: Abstract check
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - Result
+   * - pins
+     - 3,489 shapes of 3,435 pins, each on its own metal
+   * - openings
+     - 1,600 um2 on M1 to M5 and the implants, 16 um2 on M6 and M7,
+       256 um2 on M8 and M9, none holding cluster metal or cells
+   * - routing blockages of the DEF
+     - 11, all open
+   * - tiles in the GDS
+     - 8 instances, each with the tile's 83,186 cells
+   * - copy with ``mon_site_ctl[0]`` moved
+     - fails, naming the pin off its metal and the metal left in the opening
 
 Timing views
 ~~~~~~~~~~~~
@@ -118,12 +421,197 @@ corner. Shift mode has no view, so the chip times scan shift on the netlist
 and SPEF of both levels.
 
 The constraints count every port budget from the mean clock arrival at the
-cluster's registers, not from the clock pin. The views carry the clk_core and
-clk_axi insertion delays as internal clock latency, and the chip's clock
-tree must deliver the edges of the registers on the other side of each port
-balanced to that latency. Both constraint files take that arrival from the
-SDC procedures of the sign-off installation, which they source, so they can
-be read only where those procedures are installed.
+cluster's registers, not from the clock pin (Constraints, below). The views
+carry the clk_core and clk_axi insertion delays as internal clock latency,
+and the chip's clock tree must deliver the edges of the registers on the
+other side of each port balanced to that latency.
+
+Every view carries the sixteen combinational arcs of the monitor lines, from
+``mon_ctl[i]`` to ``mon_site_ctl[i]`` and from ``mon_site_sts[i]`` to
+``mon_sts[i]``, and the rule that times the views fails when one is
+missing. The model leaves out the lines' 250 ps bound, which is an exception
+between ports, so the chip takes it from the hand-off constraints.
+
+Each view is timed with the resolved functional constraints of its corner,
+in a top that holds the cluster's cell alone, and compared with the same
+constraints on the hand-off netlist and parasitics, which give the slacks
+of the constraints as read (Constraints, below). The view is within 2.8 ps
+of the netlist on every boundary group at every corner, in the functional
+mode (run c14). It is optimistic by up to 0.6 ps on setup (AXI4-Lite
+outputs at SS) and by up to 2.7 ps on hold (scan inputs at FF), which the
+chip's margins must cover.
+
+.. list-table:: Worst boundary slack, netlist and view, run c14 (ps)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Group
+     - SS setup, netlist
+     - SS setup, view
+     - SS hold, netlist
+     - SS hold, view
+     - FF hold, netlist
+     - FF hold, view
+   * - ``lane_in``
+     - 42.3
+     - 42.1
+     - 65.4
+     - 66.6
+     - 22.0
+     - 22.6
+   * - ``lane_out``
+     - 148.6
+     - 148.6
+     - 131.2
+     - 131.2
+     - 58.3
+     - 58.3
+   * - memory inputs
+     - 149.1
+     - 149.3
+     - 73.2
+     - 73.8
+     - 22.4
+     - 22.6
+   * - memory outputs
+     - 184.9
+     - 184.9
+     - 172.1
+     - 172.1
+     - 82.2
+     - 82.1
+   * - ``sync_ack``
+     - 64.5
+     - 64.3
+     - 191.3
+     - 192.3
+     - 81.7
+     - 82.0
+   * - ``sync_req``
+     - 198.5
+     - 198.7
+     - 216.8
+     - 216.2
+     - 103.4
+     - 103.3
+   * - AXI4-Lite inputs
+     - 149.6
+     - 149.2
+     - 62.4
+     - 64.0
+     - 26.7
+     - 27.6
+   * - AXI4-Lite outputs
+     - 576.1
+     - 576.7
+     - 160.8
+     - 160.6
+     - 72.6
+     - 72.6
+   * - scan inputs
+     - 143.8
+     - 142.1
+     - 36.1
+     - 37.6
+     - 26.1
+     - 28.8
+   * - scan outputs
+     - 118.4
+     - 118.3
+     - 126.0
+     - 125.9
+     - 56.5
+     - 56.3
+   * - monitor control lines
+     - 149.2
+     - 148.4
+     -
+     -
+     -
+     -
+   * - monitor status lines
+     - 78.3
+     - 78.3
+     -
+     -
+     -
+     -
+
+The reset inputs are left out of the comparison, because their bound is an
+exception from the ports that the model does not carry. The figures of all
+three corners are in ``views/boundary.txt`` of the cluster's build.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints count every port budget from the mean clock
+arrival at the cluster's registers, through procedures of the sign-off
+installation that pick, at each corner, the register whose clock arrival
+lies nearest that mean and name it as the budgets' reference pin. Those
+constraints can be read only where the procedures are installed. The
+hand-off constraints stand alone. For each mode and corner, a timing of the
+hand-off netlist and parasitics, in the timer that sign-off runs, reads the
+committed file, writes back every constraint as it read it, and turns each
+budget into a plain delay from the clock edge at the cluster's clock pin.
+That delay is the budget plus the reference register's clock arrival for an
+input, and the budget less it for an output, with the register's late
+arrival for every maximum and its early arrival for every minimum, as the
+timer reads a reference pin. Nothing is sourced and no procedure is called.
+The first lines of each file name the committed file, the reference
+registers and their arrivals.
+
+.. list-table:: Hand-off constraints and their reference arrivals (ps)
+   :header-rows: 1
+   :widths: 26 30 14 15 15
+
+   * - File
+     - From
+     - Clock
+     - Early
+     - Late
+   * - ``xch_cluster.func.SS.sdc``
+     - ``constraints/xch_cluster.func.sdc``
+     - clk_core, clk_axi
+     - 443.2, 464.2
+     - 510.0, 525.5
+   * - ``xch_cluster.func.TT.sdc``
+     - ``constraints/xch_cluster.func.sdc``
+     - clk_core, clk_axi
+     - 324.5, 349.9
+     - 370.2, 394.9
+   * - ``xch_cluster.func.FF.sdc``
+     - ``constraints/xch_cluster.func.sdc``
+     - clk_core, clk_axi
+     - 254.2, 285.6
+     - 291.3, 321.3
+   * - ``xch_cluster.shift.SS.sdc``
+     - ``constraints/xch_cluster.shift.sdc``
+     - scan_clk
+     - 484.4
+     - 557.1
+   * - ``xch_cluster.shift.TT.sdc``
+     - ``constraints/xch_cluster.shift.sdc``
+     - scan_clk
+     - 352.7
+     - 404.6
+   * - ``xch_cluster.shift.FF.sdc``
+     - ``constraints/xch_cluster.shift.sdc``
+     - scan_clk
+     - 277.1
+     - 316.4
+
+Each resolved file is read back in a fresh session with the hand-off
+netlist, parasitics and the Liberty views of the kit and the tile, and so
+are the constraints as read. Every port's worst setup and hold slack, and
+every port group's, must agree within 1 ps (``views/constraints.txt`` of
+the cluster's build). They agreed within 0.002 ps at all 3,433 ports in both
+modes and all three corners. A copy whose budget of one lane input was moved
+by 2 ps failed the comparison.
+
+Sign-off picks its reference registers in its own session and on its own
+extraction, so it may name another register near the mean. On this layout
+its registers' arrivals differ from those above by at most 2.5 ps (shift,
+SS), and its plain delays would differ by as much.
 
 Power grid
 ~~~~~~~~~~
@@ -132,8 +620,10 @@ The grid description is read from the final database. Its ``strap`` lines
 give, for each supply and layer, runs of straps of one width and extent with
 their direction, pitch, first centre line and count. Its ``via`` lines give
 the via arrays between layers, with their cut rows, columns, size and pitch.
-Its ``keepout`` lines give the monitor's keep-out (cells and M1 to M5) and the
-monitor's pad (M8 and M9). Its ``bump`` lines give every bump site of the
+Its ``keepout`` lines give the monitor's keep-out (cells and M1 to M5), its
+window (M6 to M9) and its bump pad (M8 and M9), each by name. Its
+``monitor_ground`` lines give the VSS pin shapes of the abstract on the M6
+straps over the keep-out. Its ``bump`` lines give every bump site of the
 checkerboard with the M9 straps under its pad. The chip's 16 um pad of a VDD
 bump covers the VDD strap whose centre lies 4 um west of the bump's centre,
 and a VSS pad covers the VSS strap 4 um east of it, so the chip joins the
@@ -143,15 +633,64 @@ cluster M8 or M9 lies under its pad.
 IR map
 ~~~~~~
 
-The IR map reduces the VDD and VSS voltage maps of the cluster's whole
-sign-off run, at the power of its peak-exchange workload. For each rail it
-gives the worst point with its instance, then the worst drop of every 25 um
-square in mV and in percent of 0.7 V, with the number of points in the
-square. A tile enters the maps as one point at its centre, so the squares
-over a tile show no drop inside it. The tile's own drop, within its 0.3%
-share, is in the tile's sign-off and adds to the cluster's. The rule stops
-when either map is missing or older than the final layout, because the map
-must be of the layout that is handed off.
+Sign-off analyses each level on its own. The cluster's analysis takes each
+tile as one current, at the power of the tile's own sign-off run (3.97 mW at
+peak exchange), drawn at a single node at the mean place of the tile's VDD
+pin shapes and tied to every one of the tile's M6 supply pins through 1
+mOhm. All of a tile's pins therefore sit at that node's voltage, within
+6 uV, and the cluster's map gives that one voltage for the tile. The tile's
+analysis feeds the tile at its twelve M6 supply pins at the full supply and
+gives the voltage at each of its cells' supply terminals. The sign-off
+command has no flat analysis of a hierarchy, so the map is built from the
+two.
+
+The IR map adds the two maps and computes nothing else. The drop at a tile's
+cell is the cluster's drop at that tile's pins plus the tile's own drop at
+the cell, placed by the tile instance's origin and orientation, with the
+south row mirrored (MX). The drop at a spine cell is the cluster's own. The
+drop on VSS is its rise above 0 V. ``xch_cluster.ir_VDD.csv.gz`` and
+``xch_cluster.ir_VSS.csv.gz`` list every point with its place, drop in mV
+and instance, about 1.56 million a rail. ``xch_cluster.ir.txt`` gives the
+worst point of each rail, the worst of the spine and of the tiles, each
+tile's drop at its pins, the worst of every 25 um square with the number of
+points in it, and the worst point at 1.25 times peak exchange. The rule
+stops when any of the four maps is missing or older than the layout it
+belongs to.
+
+The sum holds each tile's pins at one voltage, so it leaves out how the
+cluster's grid varies along a tile's pins. The monitor's current is left
+out, as the Monitor site section says.
+
+.. list-table:: Static drop at peak exchange, summed map
+   :header-rows: 1
+   :widths: 10 20 22 30 18
+
+   * - Rail
+     - Worst point
+     - Place (um)
+     - Instance
+     - At 1.25 times
+   * - VDD
+     - 16.36 mV, 2.34%
+     - (40.10, 174.96)
+     - ``u_spine.u_lanes.broadcast_q[14]``
+     - 2.92%
+   * - VSS
+     - 10.47 mV, 1.50%
+     - (19.95, 123.93)
+     - spine cell ``_05364_``
+     - 1.87%
+
+Both worst points lie in the spine, where the map's figure is the cluster's
+own. Inside the tiles the worst is 5.83 mV on VDD at
+``u_tile6/clkbuf_leaf_34_clk_core`` (166.55, 10.47), of which 4.50 mV is the
+cluster's drop at the tile's pins, and 6.21 mV on VSS at
+``u_tile4/clkbuf_leaf_34_clk_core`` (23.56, 10.20). The project's targets
+check adds the worst drop of each level, which lie at different points, and
+so reads 3.16% on VDD and 2.13% on VSS at 1.25 times, against 2.92% and
+1.87% at the map's worst points. These figures
+are of the cluster's IR step on this layout together with the tile's last
+whole sign-off run.
 
 Scan chain order
 ~~~~~~~~~~~~~~~~

@@ -32,7 +32,8 @@ Levels and units
        ``u_tile7`` in the south row, MX; west to east)
    * - xch_cluster
      - ``xch_cluster``
-     - the spine ``xch_spine`` (flat in the top) and the eight tiles
+     - the spine ``xch_spine`` (flat in the top), the eight tiles and the
+       monitor lines
 
 Tile t owns lane t. Lanes 8 to 31 are the remote lanes, which enter on the
 west edge.
@@ -82,13 +83,16 @@ west edge.
    * - ``xs_cfg``
      - cluster registers and the configuration bus master on clk_core
    * - ``xs_reset``
-     - reset synchronizers and the tile reset pipeline
+     - reset synchronizers, the tile reset pipeline and the test-mode reset
+       bypasses
    * - ``xs_clock``
      - clock multiplexers at the clk_core and clk_axi roots
 
-Clock gates, clock multiplexers and reset synchronizers are instantiated
-through the wrappers ``xch_clock_gate``, ``xch_clock_mux`` and
-``xch_sync_reset``, which hold the kit cells.
+Clock gates, clock multiplexers, reset synchronizers and the test-mode
+reset bypasses are instantiated through the wrappers ``xch_clock_gate``,
+``xch_clock_mux``, ``xch_sync_reset`` and ``xch_test_mux``. The clock gate,
+clock multiplexer and bypass wrappers hold kit cells by name, so synthesis
+keeps them as drawn.
 
 Exchange operation
 ------------------
@@ -251,8 +255,19 @@ a second synchronizer, into clk_core for the bridge. The synchronized core
 reset reaches the eight tiles through a reset pipeline of two registers,
 the last beside each tile, so every tile leaves reset on the same cycle.
 Every other flop has a synchronous reset or none, because ASAP7 scan flops
-have no reset, so the clocks must run for the reset's minimum length. In test
-mode the synchronizer and pipeline outputs follow the reset pins.
+have no reset, so the clocks must run for the reset's minimum length.
+
+In test mode the reset pins replace the synchronized resets, so the tester
+sets reset with scan_clk alone. The bypass sits at the output of each of the
+three synchronizers, of the spine's core reset, of each tile's reset and of
+the reset of the bridge's clk_core side, which in test mode is low while
+either pin is. Each bypass is an ``xch_test_mux``, a kit inverter and AO22
+cell that synthesis keeps, so ``test_mode`` held at 0 ends the pin's path at
+the bypass cell in timing and in the crossing search. The bypasses must not
+be written as plain logic. Synthesis then merges them with the reset
+pipeline into OA222 cells whose consensus term leaves ``rst_core_n``
+sensitized with ``test_mode`` at 0, so the functional mode times a false path
+from the pin into every tile.
 
 The core reset clears the sequencers, the arm bits, counters, flags, the
 participation mask and the valid bits of every pipeline, and drives lanes,
@@ -333,7 +348,11 @@ configuration, scan and sync nets take M2 and what is left of M4.
 
 Each broadcast net is built as a tree before repair sees it: a strong
 inverter beside its register, a repeater that drives the far half of the
-spine, and one buffer for each tile column at that column's pins. The trees
+spine, and one buffer for each tile column at that column's pins. Above and
+below the keep-out the repeater stands at the spine's middle, so that the
+inverter and the repeater each drive about half the trunk; at the
+keep-out's height it stands at the far half's first column buffer, so that
+its M6 and M7 run over the keep-out stays short. The trees
 are held from repair, because repair otherwise chains a net's loads one
 after the other. The trunks run on M4 and M6, and on M6 and M7 at the
 keep-out's height. The short drops from a column buffer to the tile's pins,
@@ -350,14 +369,45 @@ stand 5.4 um apart, and the keep-out is at the VDD site (225, 125) um: 5/8 of
 the width is 187.5 um, the site at 175 um is a VSS site, and 225 um is the
 nearest VDD site in the spine row.
 
+Monitor site
+~~~~~~~~~~~~
+
 A 40 by 40 um keep-out in the spine holds the process and thermal monitor
-that the chip's voltage control reads. It takes no cells and no M1 to M5
-wiring, so only M6 and M7 cross it. It is centred on the VDD bump site in the
-spine nearest 5/8 of the die width. The monitor's own supply stack from its
-bump pad, its ground connection and the routes from its pins to cluster ports
-need the monitor's pin list, which the cluster does not have yet. The
-keep-out's M6 and M7 tracks are therefore not given to cluster signals beyond
-what crosses it, and no cluster VDD metal lies under its pad.
+that the chip's voltage control reads. The chip places the monitor, so its
+pin list is not part of the cluster, and the cluster reserves a supply path,
+a ground connection and sixteen signal lines for it. The keep-out spans 205
+to 245 um in x and 105 to 145 um in y, centred on the monitor's VDD bump site
+(225, 125) um. It takes no cells and no M1 to M5 wiring, so only M6 and M7
+cross it.
+
+The monitor's VDD comes from its own bump. No cluster metal of any net lies
+on M6 to M9 in a 4 by 4 um window centred on the bump site (223 to 227 um in
+x and in y), and no cluster M8 or M9 lies under the 16 um pad (217 to 233 um
+in x and in y), so the chip can drop the monitor's stack from the pad to M5
+inside the keep-out. The window carries obstructions on M6 to M9, so neither
+the grid nor the router puts metal there. The grid's straps stop at its
+edges, and trunks that would cross it jog around it on M7. It is kept this
+small because the broadcast trunks that cross the keep-out have only M6 and
+M7 there. An 8 by 8 um window would take 113 M6 and 65 M7 signal tracks from
+about 400 trunks and raise their use over the keep-out from about 75% to
+between 92% and 98%.
+
+The monitor's ground is the cluster's VSS. The spine grid's M6 VSS straps
+that cross the keep-out outside the window are VSS pin shapes of the
+cluster's abstract, and the monitor reaches them from below.
+
+The lines are plain feedthroughs between the east edge and the keep-out,
+given with their timing in the Interface chapter. ``mon_ctl[7:0]`` and
+``mon_sts[7:0]`` are M6 pins on the east edge between y = 108 and 141 um.
+``mon_site_ctl[i]`` and ``mon_site_sts[i]`` are M6 pin shapes at x = 244 um,
+1 um inside the keep-out's east side, on the track of ``mon_ctl[i]`` and
+``mon_sts[i]``, so each line is one straight M6 run of about 56 um. The tracks
+are chosen clear of the M6 straps and of the other east-edge pins, and the
+chip joins each site pin to the monitor's pin below M6.
+
+The cluster's abstract blocks M1 to M9 over the die except the keep-out on
+M1 to M5 and the window on M6 to M9, where the chip places the monitor and its
+supply stack.
 
 Power grid and IR drop
 ----------------------
@@ -365,7 +415,9 @@ Power grid and IR drop
 Bumps sit at (25 + 50i, 25 + 50j) um from the die's lower left corner, VDD
 where i + j is even and VSS where it is odd. The analysis is fed only at the
 bumps, on the M9 metal under each bump pad. The monitor's VDD bump feeds the
-monitor alone and is not a source.
+monitor alone and is not a source. The monitor's own current, drawn from that
+bump and returned through the cluster's VSS straps in the keep-out, is not in
+the cluster's analysis.
 
 The tile has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its
 supply pins. The top adds M7 straps down to the tile and spine grids, spaced
@@ -381,28 +433,36 @@ bumps.
      - Top
    * - M1, M2
      - rails under every row
-     - rails under every spine row
+     - rails under every spine row; the spine keeps a row off the tiles
    * - M5
      - 0.12 um straps every 2.7 um
      - 0.12 um straps every 5.4 um in the spine
    * - M6
      - 0.288 um straps every 5.4 um, the supply pins
-     - 0.288 um straps every 5.4 um in the spine
+     - 0.288 um straps every 5.4 um in the spine, stopped at the monitor's
+       window; the VSS straps over the keep-out are VSS pins
    * - M7
      -
      - 0.544 um VDD and VSS pairs every 5.4 um, and further pairs beside the
-       keep-out
+       keep-out, stopped at the monitor's window
    * - M8, M9
      -
-     - 2 um straps at half the bump pitch, a VDD and a VSS strap beside each
-       bump row and column, none under the monitor's pad
+     - 2 um VDD and VSS pairs every 12.5 um, a quarter of the bump pitch,
+       one pair beside each bump row and column; none under the monitor's
+       pad or in its window
 
 The tile's M5 pitch was halved from 5.4 um after the rows above its last M6
 strap dropped 0.31% on VDD and 0.35% on VSS, over its 0.3% share. The missing VDD bump is the worst point of the top grid: a
 checkerboard gives each VDD bump about 5,000 um2, and with one bump lost its
-neighbours are 100 um apart. The M8 and M9 straps around the keep-out are
-therefore widened to carry its share from the four diagonal VDD bumps, and
-M7 is denser beside it.
+neighbours are 100 um apart. M7 is denser beside it, and the M8 and M9
+mesh carries its share from the four diagonal VDD bumps. The mesh was at
+half the bump pitch with a second VDD strap beside the rows and columns
+next to the monitor; in sign-off M8 and M9 are as thin as M7, and with the
+bench's peak exchange corrected (run m1, 62.8 mW) the VDD drop read 2.42%,
+so every row and column now has a pair every 12.5 um. Most of the drop that
+remained was in the M1 and M2 rails of the spine's edge rows: the M5 straps
+end short of a rail that touches a tile, so those rows' VDD rails had no via
+over the width of each tile. The spine now keeps a row off the tiles.
 
 Static drop is linear in current, so the specification's 3% at 1.25 times
 peak-exchange power is 2.4% at the peak itself. It is shared as 0.3% inside
@@ -458,6 +518,11 @@ lane select and 25 ps of setup, 485 ps in all, against 888.88 ps less 27 ps
 of uncertainty and 5% derate, which leaves about 330 ps. The tile's own port
 budgets follow from this cycle and from the spine's registers beside each
 tile, and are held in the tile's sign-off configuration.
+
+The monitor lines have no clock and no port budget. Each is bounded at 250 ps
+from its input port to its output port at the slow corner, in both modes,
+and has no hold check. A 56 um run on M6 needs far less. The bound is there
+to limit the skew between the bits of one group for the receiving end.
 
 Sizes
 -----
