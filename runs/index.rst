@@ -200,6 +200,16 @@ placed blocks. A dash marks a figure that the run did not reach.
      - 0
      - 0
      - 3,011 top level
+   * - c15
+     - both levels
+     - release 1.0: make signoff with the release bars from a clean
+       checkout of e54aa68, every step passed
+     - +45.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 3,011 top level
 
 Records
 -------
@@ -225,3 +235,4 @@ Records
    c11_cluster_closure
    c12_clean_rebuild
    c13_repeater_placement
+   c15_release
