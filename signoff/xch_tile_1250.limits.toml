@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 19200
+
+[limits]
+ir_drop_pct = 0.3
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+max = 4462
