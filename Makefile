@@ -4,6 +4,13 @@ SCHED_DEPTH ?= 48
 
 TILE_BUILD ?= build/xch_tile
 
+# speed grade of the implementation: synthesis, placement, tree, repair,
+# routing and ECO are constrained at the 1.25 GHz grade (1250), and each
+# grade's sign-off configuration reads its own (the constraints' XCH_GRADE);
+# steps that time both grades set it themselves
+IMPLEMENTATION_GRADE := 1250
+export XCH_GRADE := $(IMPLEMENTATION_GRADE)
+
 export BUILD_DIR := $(BUILD)
 export TILE_BUILD_DIR := $(TILE_BUILD)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

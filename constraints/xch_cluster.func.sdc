@@ -1,9 +1,35 @@
+# speed grade
+# XCH_GRADE, set in the session or else in the environment, is 1125 for the
+# 1.125 GHz grade or 1250 for the 1.25 GHz grade. The flow implements at
+# 1250 and each sign-off configuration sets its own, so a session without it
+# stops here rather than take a default. The port budgets are the same in ps
+# at both grades.
+if {[info exists XCH_GRADE]} {
+  set grade $XCH_GRADE
+} elseif {[info exists ::env(XCH_GRADE)]} {
+  set grade $::env(XCH_GRADE)
+} else {
+  error "XCH_GRADE is not set: 1125 or 1250"
+}
+switch -- $grade {
+  1125 {
+    set core_period 888.88
+  }
+  1250 {
+    set core_period 800
+  }
+  default {
+    error "unknown speed grade $grade: 1125 or 1250"
+  }
+}
+set axi_period [expr {2 * $core_period}]
+
 # clk_core and clk_axi
 # clk_axi is clk_core divided by two at the chip clock generator, with
 # rising edges on alternate clk_core rising edges, so both are timed as one
 # synchronous pair; the bridge between them has no synchronizer.
-create_clock -name clk_core -period 888.88 [get_ports clk_core]
-create_clock -name clk_axi -period 1777.76 -waveform {0 888.88} [get_ports clk_axi]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_axi -period $axi_period -waveform [list 0 $core_period] [get_ports clk_axi]
 set_clock_uncertainty -setup 27 [get_clocks {clk_core clk_axi}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_axi}]
 
@@ -61,7 +87,7 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # both reset pins are asynchronous and reach only the first stages of the
 # reset synchronizers; the bound keeps assertion within one clk_core cycle
 # of the pin, and hold is not checked because release is resynchronized.
-set_max_delay -ignore_clock_latency 888.88 -from [get_ports {rst_core_n rst_axi_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_axi_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
 
 # scan ports

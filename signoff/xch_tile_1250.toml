@@ -1,0 +1,51 @@
+# the tile at the 1.25 GHz grade: its locked limits, the layout and ports that
+# both grades share, and the modes and port budgets of this grade
+include = ["signoff/xch_tile_1250.limits.toml", "signoff/xch_tile.common.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xch_tile.func.sdc"]
+vars = { XCH_GRADE = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xch_tile.shift.sdc"]
+
+# tile budgets at this grade, derived from the spine's delays beside each
+# tile (specification, "Timing budgets"); in shift the same budgets count
+# against scan_clk
+[[timing.port]]
+name = "lane_in*"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "lane_out*"
+output_ns = [0.0, 0.300]
+load_ff = 3
+
+[[timing.port]]
+name = "mem*"
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "sync_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
