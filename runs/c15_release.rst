@@ -50,4 +50,6 @@ chains (29,543 flops) with no mismatch. Flat timing met setup +43.3 ps at SS
 and hold +9.4 ps (func) and +11.1 ps (shift) at FF, as in c14; its hold at
 SS (+26.4 ps func) and shift setup at SS (+81.9 ps) read 1.6 ps and 3.5 ps
 away from c14's figures (+27.9 and +78.3 ps), which the record check does not
-cover, and whose cause was not looked into. The release is tagged ``v1.0``.
+cover, and whose cause was not looked into. The release is commit e54aa68. The landed repository carries no tag, so
+the release is named by its commit, and a tag ``v1.0`` stands only where a
+repository carries one.
