@@ -27,15 +27,17 @@ if [ "${RELEASE:-0}" = 1 ]; then
   release=(--release)
 fi
 
-# tile to GDS and its views, then its sign-off
+# tile to GDS and its views, then its sign-off at both grades
 step tile_layout make tile-final tile-gds tile-views tile-picture
 step tile_signoff signoff run signoff/xch_tile.toml -j 4 "${release[@]}"
+step tile_signoff_1250 signoff run signoff/xch_tile_1250.toml -j 4 "${release[@]}"
 
-# cluster to GDS, then its sign-off, which needs the tile's
+# cluster to GDS, then its sign-off at both grades, which needs the tile's
 step cluster_layout make cluster-final cluster-gds cluster-picture
 step cluster_signoff signoff run signoff/xch_cluster.toml -j 4 "${release[@]}"
+step cluster_signoff_1250 signoff run signoff/xch_cluster_1250.toml -j 4 "${release[@]}"
 
-# the cluster's hand-off, whose IR map is read from that sign-off
+# the cluster's hand-off, whose IR map is read from the 1.125 GHz sign-off
 step handoff make tile-handoff cluster-handoff
 
 # the project's own scripts

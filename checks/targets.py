@@ -208,19 +208,19 @@ def rail_drops(path):
     return drops
 
 
-def check_ir(report, tile_report, cluster_report):
+def check_ir(report, grade, tile_report, cluster_report):
     try:
         tile = rail_drops(tile_report)
         cluster = rail_drops(cluster_report)
     except Missing as error:
-        report.check(False, "ir drop", str(error))
+        report.check(False, f"ir drop {grade}", str(error))
         return
     for rail in RAILS:
         if rail not in tile or rail not in cluster:
-            report.check(False, f"ir drop {rail}", f"no {rail} figure in {tile_report if rail not in tile else cluster_report}")
+            report.check(False, f"ir drop {grade} {rail}", f"no {rail} figure in {tile_report if rail not in tile else cluster_report}")
             continue
         total = IR_MARGIN * (tile[rail] + cluster[rail])
-        report.check(total <= IR_LIMIT_PCT, f"ir drop {rail}",
+        report.check(total <= IR_LIMIT_PCT, f"ir drop {grade} {rail}",
                      f"{IR_MARGIN} x ({tile[rail]:.3f}% tile + {cluster[rail]:.3f}% top) = {total:.3f}% (at most {IR_LIMIT_PCT:.0f}%)")
 
 
@@ -230,8 +230,8 @@ def main():
     parser.add_argument("--cluster-def", type=Path, default=Path("build/xch_cluster/final.def"))
     parser.add_argument("--tile-chains", type=Path, default=Path("build/xch_tile/scan_chains.txt"))
     parser.add_argument("--cluster-chains", type=Path, default=Path("build/xch_cluster/scan_chains.txt"))
-    parser.add_argument("--tile-report", type=Path, default=Path("build/signoff/xch_tile/report.json"))
-    parser.add_argument("--cluster-report", type=Path, default=Path("build/signoff/xch_cluster/report.json"))
+    parser.add_argument("--ir", nargs=3, action="append", metavar=("GRADE", "TILE_REPORT", "CLUSTER_REPORT"),
+                        help="a grade's sign-off reports of both levels; default both grades in build/signoff")
     args = parser.parse_args()
 
     report = Report()
@@ -264,7 +264,11 @@ def main():
     except Missing as error:
         report.check(False, "chains", str(error))
 
-    check_ir(report, args.tile_report, args.cluster_report)
+    # the drop at each grade's peak-exchange power, from that grade's sign-off
+    grades = args.ir or [("1125", "build/signoff/xch_tile/report.json", "build/signoff/xch_cluster/report.json"),
+                         ("1250", "build/signoff/xch_tile_1250/report.json", "build/signoff/xch_cluster_1250/report.json")]
+    for grade, tile_report, cluster_report in grades:
+        check_ir(report, grade, Path(tile_report), Path(cluster_report))
 
     print(f"targets: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
