@@ -103,9 +103,10 @@ foreach inst [$block getInsts] {
 # the hold delay of the remote lane inputs, whose registers' clock comes
 # later than the ports' reference: with buffers alone the repair stopped at
 # its limit of 3,108 cells with hold still missed, with the delay cells it
-# closed hold in about 1,850
+# closed hold in about 1,850. Hold is repaired with 10 ps in hand, since at
+# 800 ps the lane inputs kept 7.1 ps at FF with 2 ps in hand (run g2).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -setup_margin 15 -hold_margin 2 -max_buffer_percent 40
+repair_timing -setup_margin 15 -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement
 

@@ -124,6 +124,68 @@ fence east [list [expr {$core_east - $east_width}] $east_low $core_east $east_hi
 # global placement
 global_placement -timing_driven -routability_driven -density 0.6
 
+# remote lane registers at their pins
+# the placer drew each remote broadcast and egress register toward its
+# trunk, up to 80 um above or below its west pin, and at 800 ps that wire
+# and its buffer took the setup margin of lane_in (run g2). Each register
+# moves to the height of its pin, in the fence's columns by pin order, so
+# that its trunk follows the pin.
+proc pin_y {bterm} {
+  set box [$bterm getBBox]
+  expr {double([$box yMin] + [$box yMax]) / 2 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc port_behind {net direction} {
+  foreach bterm [$net getBTerms] {
+    return $bterm
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {$direction eq "in" && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [port_behind [[$inst findITerm A] getNet] in]
+    }
+    if {$direction eq "out" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      set found [port_behind [[$inst findITerm Y] getNet] out]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+set pinned {}
+foreach inst $west_cells {
+  if {[string match *broadcast_q* [$inst getName]]} {
+    set bterm [port_behind [[$inst findITerm D] getNet] in]
+  } else {
+    set bterm ""
+    foreach output {QN Q} {
+      set iterm [$inst findITerm $output]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set bterm [port_behind [$iterm getNet] out]
+      }
+      if {$bterm ne ""} break
+    }
+  }
+  if {$bterm eq ""} {
+    error "no lane pin behind [$inst getName]"
+  }
+  lappend pinned [list [pin_y $bterm] $inst]
+}
+set columns 5
+set column_pitch [expr {$west_width / $columns}]
+set rank 0
+foreach entry [lsort -real -index 0 $pinned] {
+  lassign $entry y inst
+  set x [expr {$core_west + 0.5 + ($rank % $columns) * $column_pitch}]
+  set y [expr {max($spine_low, min($y, $spine_high - 0.3))}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  incr rank
+}
+puts "remote lane registers at their pins: $rank"
+
 # scan chains
 # three chains of nearly equal length; the clk_axi flops open chain 0 and
 # hand over to the clk_core flops through a lockup latch, so that the skew

@@ -17,10 +17,11 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-# hold is repaired with 10 ps in hand: timed flat inside the cluster, hold
+# hold is repaired with 12 ps in hand: timed flat inside the cluster, hold
 # in a block reads 4 to 6 ps worse than alone, and at 2 ps the tile kept
-# only 7.7 ps at FF, on scan stitches between differently gated branches
-repair_timing -setup_margin 10 -hold_margin 10
+# only 7.7 ps at FF, on scan stitches between differently gated branches.
+# At 800 ps, 10 ps in hand left 8.3 ps at sign-off (run g2).
+repair_timing -setup_margin 10 -hold_margin 12
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt
