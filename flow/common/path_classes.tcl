@@ -115,6 +115,19 @@ foreach side [expr {$corner eq "SS" ? {max min} : {min}}] {
                  [dict get $worst $class] [dict get $example $class]]
   }
 }
+
+# broadcast registers
+# their paths to the tiles cross the longest wires, so their worst setup
+# slack is reported whether or not it fails
+if {$level ne "tile" && $corner eq "SS"} {
+  set paths [find_timing_paths -path_delay max -from [get_pins u_spine.u_lanes.broadcast_q*/CLK]]
+  if {![llength $paths]} {
+    error "no timed path from a broadcast register"
+  }
+  set path [lindex $paths 0]
+  puts $out [format "setup broadcast_worst %.1f path %s to %s" [get_property $path slack] \
+               [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 close $out
 
 # the ten worst setup paths, stage by stage

@@ -40,7 +40,8 @@ foreach tile $tiles {
 # first pin inside the tile and an output at the last, and the wire between
 # that pin and the port counts to the spine. An input's share is its arrival
 # less the tile's reference; an output's is what the path leaves after it,
-# counted as an output delay.
+# counted as an output delay. The 5,000 worst paths through each group are
+# read, one an endpoint.
 set groups {
   lane_in input {lane_in*}
   memory_in input {mem_rd_data*}
@@ -69,20 +70,31 @@ foreach {group direction patterns} $groups {
   }
   set worst -1e9
   set worst_pin ""
-  foreach pin $pins {
-    set paths [find_timing_paths -path_delay max -through $pin]
-    if {![llength $paths]} continue
-    set path [lindex $paths 0]
-    set name [get_full_name $pin]
-    set tile [lindex [split $name /] 0]
+  foreach path [find_timing_paths -path_delay max -through $pins -group_path_count 5000 -endpoint_path_count 1] {
+    set tile ""
     set arrival ""
+    set previous ""
+    set previous_arrival ""
+    set previous_pin ""
     foreach point [get_property $path points] {
-      if {![string match $tile/* [get_full_name [get_property $point pin]]]} continue
-      set arrival [get_property $point arrival]
-      if {$direction eq "input"} break
+      set name [get_full_name [get_property $point pin]]
+      set here [expr {[regexp {^(u_tile[0-9])/} $name -> inside] ? $inside : ""}]
+      if {$direction eq "input" && $here ne "" && $here ne $previous} {
+        set tile $here
+        set arrival [get_property $point arrival]
+        set pin $name
+      }
+      if {$direction eq "output" && $previous ne "" && $here ne $previous && $arrival eq ""} {
+        set tile $previous
+        set arrival $previous_arrival
+        set pin $previous_pin
+      }
+      set previous $here
+      set previous_arrival [get_property $point arrival]
+      set previous_pin $name
     }
     if {$arrival eq ""} {
-      error "no pin inside $tile on the path through $name"
+      error "no pin inside a tile on a path through $group"
     }
     if {$direction eq "input"} {
       set share [expr {$arrival - $reference($tile)}]
@@ -91,7 +103,7 @@ foreach {group direction patterns} $groups {
     }
     if {$share > $worst} {
       set worst $share
-      set worst_pin $name
+      set worst_pin $pin
     }
   }
   if {$worst_pin eq ""} {
