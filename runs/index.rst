@@ -210,6 +210,16 @@ placed blocks. A dash marks a figure that the run did not reach.
      - 0
      - 0
      - 3,011 top level
+   * - c16
+     - both levels
+     - flat timing of the release layouts rebuilt from a clean checkout:
+       cause of c14's figures, both speed grades (1.125 / 1.25 GHz)
+     - +43.3 / -45.6
+     - 0 / -5,102
+     - +9.4
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -236,3 +246,4 @@ Records
    c12_clean_rebuild
    c13_repeater_placement
    c15_release
+   c16_flat_timing_cause
