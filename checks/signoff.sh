@@ -47,7 +47,8 @@ step cluster_monitor_site python3 checks/floorplan_check.py xch_cluster build/xc
 step tile_scan_sim make tile-scan-sim
 step cluster_scan_sim make cluster-scan-sim
 step reset_x make reset-x
-step flat_timing make flat-timing
+step flat_timing_1125 make flat-timing-1125
+step flat_timing_1250 make flat-timing-1250
 step cluster_chains make cluster-chains
 step targets make targets
 
