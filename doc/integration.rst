@@ -235,9 +235,9 @@ Checks run and not run
 ----------------------
 
 The figures below are of the release layout: the tile of run t6 and the
-cluster of run c14, whose sign-off and flat timing were run on the build of
-commit b21cb6c. The release run rebuilds both from a clean checkout of the
-release commit (``runs/``).
+cluster of run c14, whose sign-off was run on the build of commit b21cb6c.
+The release run c15 rebuilds both from a clean checkout of the release
+commit, and flat timing is that run's (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +261,7 @@ release commit (``runs/``).
      - c14
    * - flat timing across the hierarchy
      - setup +43.3 ps at SS; hold +9.4 ps (func) and +11.1 ps (shift) at FF
-     - c14
+     - c15
    * - monitor lines, port to port at SS
      - up to 168 ps of 250 ps
      - c14
