@@ -90,5 +90,10 @@ step floorplan_check_rejects_monitor_site rejects_with \
   -- python3 checks/floorplan_check.py xch_cluster tests/cases/monitor_site_blocked.def "${tech_lef[@]}" \
   --setup flow/xch_cluster/setup.tcl --stage routed
 
+# hand-off checks on bad copies
+step views_by_grade_rejects_period rejects_with \
+  'view_grade_1125.lib:27: 839.49585 against 840.49573' \
+  -- tclsh flow/xch_cluster/compare_views.tcl 0.01 tests/cases/view_grade_1125.lib tests/cases/view_grade_1250_period.lib
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -65,6 +65,23 @@ if {$model eq "view"} {
     error "xch_cluster_$corner.lib has no arc from [join $missing {, from }]"
   }
   puts "xch_cluster_$corner.lib: 16 monitor line arcs"
+
+  # and the checks of each reset pin at the first stages of its synchronizers
+  set missing {}
+  foreach {clock pin} {clk_core rst_core_n clk_axi rst_axi_n clk_core rst_axi_n} {
+    set roles [lmap edge [get_timing_edges -from [get_pins u_cluster/$clock] -to [get_pins u_cluster/$pin]] {
+      lindex [get_full_name $edge] end
+    }]
+    foreach role {setup hold} {
+      if {$role ni $roles} {
+        lappend missing "$role of $pin against $clock"
+      }
+    }
+  }
+  if {[llength $missing]} {
+    error "xch_cluster_$corner.lib has no [join $missing {, no }]"
+  }
+  puts "xch_cluster_$corner.lib: setup and hold of both reset pins"
 }
 
 # constraints
@@ -120,6 +137,22 @@ foreach {name patterns} $port_groups {
   }
 }
 close $out
+
+# each monitor line from port to port on the netlist, as the bound counts it
+if {$model eq "netlist"} {
+  set out [open [file rootname $summary].monitor w]
+  for {set i 0} {$i < 8} {incr i} {
+    foreach {from to} [list mon_ctl\[$i\] mon_site_ctl\[$i\] mon_site_sts\[$i\] mon_sts\[$i\]] {
+      set path [find_timing_paths -from [get_ports $from] -to [get_ports $to] -path_delay max]
+      if {![llength $path]} {
+        error "no timed path from $from to $to"
+      }
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      puts $out [format "%s %s %.3f %.3f" $from $to $arrival [expr {$arrival + [get_property $path slack]}]]
+    }
+  }
+  close $out
+}
 
 set expected {}
 if {[info exists ::env(HANDOFF_MATCH)]} {
