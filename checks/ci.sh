@@ -94,6 +94,12 @@ step floorplan_check_rejects_monitor_site rejects_with \
 step views_by_grade_rejects_period rejects_with \
   'view_grade_1125.lib:27: 839.49585 against 840.49573' \
   -- tclsh flow/xch_cluster/compare_views.tcl 0.01 tests/cases/view_grade_1125.lib tests/cases/view_grade_1250_period.lib
+step excerpts_reject_unparsed_line rejects_with \
+  'handoff_reports_unparsed/handoff/xch_cluster.ir.txt:6: unparsed line' \
+  -- tclsh flow/xch_cluster/excerpts.tcl g1 tests/cases/handoff_reports_unparsed "$out/excerpts_unparsed"
+step excerpts_reject_missing_figure rejects_with \
+  'no figure for the VSS drop at 1.25 times' \
+  -- tclsh flow/xch_cluster/excerpts.tcl g1 tests/cases/handoff_reports_missing "$out/excerpts_missing"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -180,6 +180,19 @@ $(handoff_dir)/xch_cluster.ir.txt: $(foreach net,VDD VSS,$(SIGNOFF_IR_DIR)/$(net
                                    $(BUILD)/final.def $(TILE_BUILD)/final.def flow/xch_cluster/ir_map.tcl | $(handoff_dir)
 	$(TCLSH) flow/xch_cluster/ir_map.tcl $(BUILD)/final.def $(TILE_BUILD)/final.def $(SIGNOFF_IR_DIR) $(TILE_SIGNOFF_IR_DIR) $@
 
+# excerpts
+# the figures that the integration notes quote, taken from the reports above
+# into doc/handoff, each naming the run that made the reports; RUN has no
+# default, so no excerpt can name a run by accident
+excerpt_reports := $(handoff_dir)/xch_cluster.ir.txt $(handoff_dir)/xch_cluster.grid.txt $(handoff_constraints) \
+                   $(views_dir)/boundary.txt $(views_dir)/constraints.txt $(views_dir)/monitor.txt \
+                   $(views_dir)/abstract_check.txt $(views_dir)/views_by_grade.txt
+
+.PHONY: excerpts
+excerpts: $(excerpt_reports) flow/xch_cluster/excerpts.tcl
+	$(if $(RUN),,$(error RUN must name the run whose reports the excerpts quote, for example RUN=g1))
+	$(TCLSH) flow/xch_cluster/excerpts.tcl $(RUN) $(BUILD) doc/handoff
+
 # chain order
 # the tiles' chains, which checks/scan.mk places at scan_in[7t] to
 # scan_in[7t+6] of tile t, then the spine's as the layout traced them; a
