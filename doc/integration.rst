@@ -40,14 +40,14 @@ sign-off and hand-off must be run again.
      - Place
      - Cluster content
    * - keep-out
-     - x 205 to 245, y 105 to 145
+     - centred on the monitor's bump at (225, 125)
      - no cells and no cluster metal on M1 to M5; broadcast trunks and grid
        straps cross it on M6 and M7, and the monitor lines enter it on M6
    * - window
-     - x 223 to 227, y 123 to 127
+     - centred on the same bump
      - no cluster metal of any net on M6 to M9
    * - monitor bump pad
-     - x 217 to 233, y 117 to 133
+     - under the same bump
      - no cluster metal on M8 or M9
    * - ground
      - the M6 VSS straps over the keep-out, outside the window
@@ -60,7 +60,11 @@ sign-off and hand-off must be run again.
      - M6 pin shapes
 
 The abstract leaves the keep-out open on M1 to M5 and the window open on M6
-to M9, and blocks the rest of the die on M1 to M9.
+to M9, and blocks the rest of the die on M1 to M9. The excerpt below gives
+the keep-out, window, pad and monitor ground as the grid description of the
+release layout holds them.
+
+.. include:: handoff/monitor_site.rst
 
 Supply and ground
 ~~~~~~~~~~~~~~~~~
@@ -69,8 +73,8 @@ The monitor's VDD comes from its own bump at (225, 125) um, which feeds the
 monitor alone. The chip drops the monitor's supply stack from that pad to M5
 inside the keep-out, through the window on M6 and M7. The monitor's ground is
 the cluster's VSS. The chip connects it from below to the VSS pin shapes,
-which are the spine grid's 0.288 um M6 VSS straps, at a 5.4 um pitch, where
-they cross the keep-out outside the window.
+which are the spine grid's M6 VSS straps where they cross the keep-out
+outside the window (their width and pitch are in the excerpt above).
 
 The cluster's IR analysis leaves out the monitor's current, both its VDD
 current and its return through the cluster's VSS straps. The chip must add
@@ -90,7 +94,74 @@ Interface chapter gives under Monitor lines. The bits of one group may
 therefore arrive up to 250 ps apart, before any skew of the chip's own
 routes. The monitor and the voltage control must read the lines through a
 qualifier or a Gray-coded value that the receiving end synchronizes into its
-own clock, and never as a group of raw bits.
+own clock, and never as a group of raw bits. The lines have no clock, so
+their bound and delays are the same at both speed grades. The excerpt below
+gives the slowest line of each group on the hand-off netlist at SS.
+
+.. include:: handoff/monitor.rst
+
+Speed grades
+------------
+
+One layout of the cluster serves two speed grades: 1.125 GHz, the grade of
+release 1.0, and 1.25 GHz. Function, ports, pins, outline, grid and test
+structure are the same in both, and the grade is chosen by the constraints
+alone. Each grade has its own sign-off configuration and its own functional
+hand-off constraints.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.125 GHz
+     - 1.25 GHz
+   * - clk_core period
+     - 888.88 ps
+     - 800 ps
+   * - clk_axi period
+     - 1,777.76 ps
+     - 1,600 ps
+   * - scan_clk period, shift mode
+     - 10 ns
+     - 10 ns
+   * - port budgets (lanes, memory, sync, AXI4-Lite)
+     - as under Port budgets
+     - the same, in ps
+   * - reset pins to the synchronizers' first stages
+     - 888.88 ps
+     - 800 ps
+   * - monitor lines, port to port
+     - 250 ps
+     - 250 ps
+   * - sign-off configuration
+     - ``xch_cluster``
+     - ``xch_cluster_1250``
+   * - functional constraints of the hand-off
+     - ``xch_cluster.func.SS.sdc``, ``.TT.sdc``, ``.FF.sdc``
+     - ``xch_cluster_1250.func.SS.sdc``, ``.TT.sdc``, ``.FF.sdc``
+   * - shift constraints of the hand-off
+     - ``xch_cluster.shift.SS.sdc``, ``.TT.sdc``, ``.FF.sdc``
+     - the same files
+   * - Liberty views
+     - ``xch_cluster_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the same files
+   * - GDS, LEF, netlist, SPEF, grid, IR map and chain order
+     - one set
+     - the same set
+
+The shift mode is the same in both grades, with scan_clk at 10 ns, so its
+constraints are written once and serve both. The Liberty views hold no
+clock period. ``make cluster-handoff`` writes them with the functional
+constraints of each grade and requires every figure of the two to agree
+within 0.01 ps, so one set serves both grades (Timing views). The IR map is
+at the peak-exchange power of the 1.125 GHz grade.
+
+The release layout was closed at 1.125 GHz. Its hand-off at 1.25 GHz (run
+g1) gives negative setup slack on ``lane_in``, ``sync_ack`` and the AXI4-Lite
+inputs, as the boundary excerpt under Timing views shows, and its views give
+clk_core a minimum period above 800 ps at SS. A chip at 1.25 GHz needs a
+later release, closed at that grade.
 
 Clocks
 ------
@@ -114,9 +185,26 @@ Resets
 
 ``rst_core_n`` and ``rst_axi_n`` are asynchronous at the pins and are
 synchronized inside the cluster on assertion and release, so the chip's reset
-distribution needs no timing relation to the cluster's clocks. The
-constraints bound each pin to the first stages of its synchronizers within
-888.88 ps, port to register without clock latency, and check no hold there.
+distribution needs no timing relation to the cluster's clocks.
+``rst_core_n`` reaches only the first stage of its synchronizer on clk_core,
+and ``rst_axi_n`` only the first stages of its two synchronizers, on clk_axi
+and on clk_core. The constraints bound the path from each pin to those first
+stages to one clk_core cycle of the grade, port to register without clock
+latency, and check no hold there, because release is resynchronized.
+
+The chip must meet that bound at both pins, as the functional hand-off
+constraints of its grade give it, with its reason: ``set_max_delay
+-ignore_clock_latency`` of 888.88 ps and ``set_false_path -hold`` from
+``rst_core_n`` and ``rst_axi_n`` in ``xch_cluster.func.<corner>.sdc`` at
+1.125 GHz, and the same with 800 ps in ``xch_cluster_1250.func.<corner>.sdc``
+at 1.25 GHz. The path runs from the cluster's pin, so the chip's part is to
+drive each pin at least as strongly as the BUFx4 cell of the port budgets.
+The bound must be timed on the hand-off netlist and SPEF. The Liberty views
+carry the setup and hold checks at the first stages, against clk_core and
+clk_axi, as the netlist has them, but a timing model counts the clock's
+insertion delay into each check. A bound that ignores clock latency
+therefore reads optimistic on a view, by about that insertion delay. The
+reset row of the boundary excerpt under Timing views gives both figures.
 
 The clocks must run while either reset is low, for at least 16 clk_core
 cycles (``rst_core_n``) or eight clk_axi cycles (``rst_axi_n``). Lanes,
@@ -204,7 +292,7 @@ capture of an output may need no hold time beyond it.
    * - resets, func
      - ``rst_core_n``, ``rst_axi_n``
      - none
-     - 888.88 to the synchronizers
+     - one clk_core cycle to the synchronizers (Speed grades)
      -
    * - resets, shift
      - ``rst_core_n``, ``rst_axi_n``
@@ -217,11 +305,11 @@ capture of an output may need no hold time beyond it.
      - 250 port to port
      -
 
-In the shift mode the functional ports keep their budgets, counted against
-scan_clk. Every input is timed as driven by a BUFx4 cell of the kit
-(``BUFx4_ASAP7_75t_L``), and every output with a load of 3 fF, so the chip
-must drive the inputs at least that strongly and buffer each output near its
-pin.
+The budgets are the same, in ps, at both speed grades. In the shift mode the
+functional ports keep their budgets, counted against scan_clk. Every input
+is timed as driven by a BUFx4 cell of the kit (``BUFx4_ASAP7_75t_L``), and
+every output with a load of 3 fF, so the chip must drive the inputs at least
+that strongly and buffer each output near its pin.
 
 The reference edge is not the clock pin but the mean clock arrival at the
 cluster's registers of that clock, as the Timing views section below
@@ -234,10 +322,13 @@ tiles flattened, because at FF the clock reaches the tiles' registers about
 Checks run and not run
 ----------------------
 
-The figures below are of the release layout: the tile of run t6 and the
-cluster of run c14, whose sign-off and flat timing were run on the build of
-commit b21cb6c. The release run rebuilds both from a clean checkout of the
-release commit (``runs/``).
+The sign-off figures below are of the release layout: the tile of run t6
+and the cluster of run c14, whose sign-off and flat timing were run on the
+build of commit b21cb6c. The release run rebuilds both from a clean checkout
+of the release commit (``runs/``). The figures of the hand-off's own checks
+are of run g1, the release layout rebuilt from the committed files of commit
+08bdac5, with both levels' sign-off IR analysis and the hand-off written at
+both speed grades. They are in the excerpt after the table.
 
 .. list-table::
    :header-rows: 1
@@ -253,17 +344,8 @@ release commit (``runs/``).
    * - tile sign-off
      - SIGNOFF PASS; setup +43.3 ps, hold +9.4 ps, 4.27 mW
      - t6
-   * - static IR drop of the cluster at peak exchange
-     - 1.25% on VDD and 1.48% on VSS, against the 2.1% share
-     - c14
-   * - static IR drop of both levels at 1.25 times peak exchange
-     - VDD 1.81%, VSS 2.12%, against 3%
-     - c14
    * - flat timing across the hierarchy
      - setup +43.3 ps at SS; hold +9.4 ps (func) and +11.1 ps (shift) at FF
-     - c14
-   * - monitor lines, port to port at SS
-     - up to 168 ps of 250 ps
      - c14
    * - scan shift and capture simulation of the routed cluster
      - 59 chains, 29,543 flops, 23,346,190 bits checked, no mismatch
@@ -271,6 +353,8 @@ release commit (``runs/``).
    * - four-state reset simulation
      - pass
      - c14
+
+.. include:: handoff/checks.rst
 
 The shift mode has no Liberty view, so the chip times scan shift on the
 netlist and SPEF of both levels. Capture is not a signed-off mode, and it is
@@ -310,8 +394,8 @@ The tile's own views, which the cluster's layout and timing read, come from
        keep-out, and obstructions that leave the monitor site open
    * - Liberty
      - ``xch_cluster_SS.lib``, ``xch_cluster_TT.lib``, ``xch_cluster_FF.lib``
-     - the timing model of each corner, with the sixteen arcs of the monitor
-       lines
+     - the timing model of each corner, for both speed grades, with the
+       sixteen arcs of the monitor lines and the checks of the reset pins
    * - netlist
      - ``xch_cluster.v``
      - the final netlist, with each tile as an instance of module
@@ -320,10 +404,12 @@ The tile's own views, which the cluster's layout and timing read, come from
      - ``xch_cluster.spef``
      - the final extraction of the cluster, in which each tile is a cell
    * - SDC
-     - ``xch_cluster.func.SS.sdc`` and the same for each mode (``func``,
-       ``shift``) and corner (SS, TT, FF)
-     - the constraints of the mode as its timing read them, with every port
-       budget resolved into a plain delay at that corner
+     - ``xch_cluster.func.SS.sdc`` and the same for each corner (SS, TT,
+       FF) at 1.125 GHz, ``xch_cluster_1250.func.SS.sdc`` and so on at
+       1.25 GHz, ``xch_cluster.shift.SS.sdc`` and so on for both grades
+     - the constraints of the mode and grade as its timing read them, with
+       every port budget resolved into a plain delay at that corner and
+       every exception with its reason
    * - grid
      - ``xch_cluster.grid.txt``
      - the straps, via arrays, monitor site, monitor ground and bump pads of
@@ -337,8 +423,8 @@ The tile's own views, which the cluster's layout and timing read, come from
      - ``xch_cluster.scan_chains.txt``
      - every chain from ``scan_in[N]`` to ``scan_out[N]``, flop by flop
 
-The figures below are of the first layout with the monitor site, before its
-whole sign-off run.
+The figures below are excerpts of the hand-off reports of run g1, which
+``make cluster-excerpts RUN=g1`` writes into ``doc/handoff``.
 
 Abstract
 ~~~~~~~~
@@ -347,8 +433,8 @@ The signal pins of the abstract are the die-edge pins on M3 to M6 and the
 sixteen ``mon_site_`` pins, which are M6 shapes of 70 by 32 nm inside the
 keep-out. VDD and VSS each have a pin on their M9 straps, where the bump
 pads land. VSS has a second pin for the monitor's ground, made of the
-0.288 um M6 VSS straps where they cross the keep-out, cut to it, in eight
-pieces, two of them either side of the window.
+M6 VSS straps where they cross the keep-out, cut to it, in the pieces that
+the Monitor site excerpt counts.
 
 The obstructions cover the die on every layer that the cluster uses (M1 to
 M9 and the threshold-voltage implant layers), less the openings below. Each
@@ -390,23 +476,7 @@ of the GDS against the tile's DEF. The rule then moves ``mon_site_ctl[0]``
 (``tests/cases/moved_pin_lef.py``) and requires the check to fail on that
 pin.
 
-.. list-table:: Abstract check
-   :header-rows: 1
-   :widths: 44 56
-
-   * - Item
-     - Result
-   * - pins
-     - 3,489 shapes of 3,435 pins, each on its own metal
-   * - openings
-     - 1,600 um2 on M1 to M5 and the implants, 16 um2 on M6 and M7,
-       256 um2 on M8 and M9, none holding cluster metal or cells
-   * - routing blockages of the DEF
-     - 11, all open
-   * - tiles in the GDS
-     - 8 instances, each with the tile's 83,186 cells
-   * - copy with ``mon_site_ctl[0]`` moved
-     - fails, naming the pin off its metal and the metal left in the opening
+.. include:: handoff/abstract.rst
 
 Timing views
 ~~~~~~~~~~~~
@@ -416,9 +486,24 @@ because with several corners loaded the fast view takes the slow corner's
 clock-to-output delays and hides hold misses at the chip top. The views are
 written from the functional constraints without their port driving cell,
 which the model would otherwise count into every arc, and with the routed
-parasitics. The tiles inside are timed by their own views of the same
-corner. Shift mode has no view, so the chip times scan shift on the netlist
-and SPEF of both levels.
+parasitics. The reset pins' bound and hold exception are left out of the
+constraints that write the views, because the model drops every check that
+an exception turns off and has no place for a bound from a port. The views
+therefore carry the setup and hold checks of both reset pins at the
+synchronizers' first stages, and the rule that times the views fails when
+one is missing. The bound itself is in the hand-off constraints (Resets).
+The tiles inside are timed by their own views of the same corner. Shift mode
+has no view, so the chip times scan shift on the netlist and SPEF of both
+levels.
+
+A timing model holds no clock period, so the views do not depend on the
+speed grade. ``make cluster-handoff`` writes each corner's view again with
+the constraints of the 1.25 GHz grade and compares every figure of the two,
+words exactly and numbers within 0.01 ps. The hand-off's views are those
+written at 1.125 GHz, and their first line says so. The excerpt below gives
+the comparison of run g1.
+
+.. include:: handoff/views.rst
 
 The constraints count every port budget from the mean clock arrival at the
 cluster's registers, not from the clock pin (Constraints, below). The views
@@ -433,113 +518,20 @@ missing. The model leaves out the lines' 250 ps bound, which is an exception
 between ports, so the chip takes it from the hand-off constraints.
 
 Each view is timed with the resolved functional constraints of its corner,
-in a top that holds the cluster's cell alone, and compared with the same
-constraints on the hand-off netlist and parasitics, which give the slacks
-of the constraints as read (Constraints, below). The view is within 2.8 ps
-of the netlist on every boundary group at every corner, in the functional
-mode (run c14). It is optimistic by up to 0.6 ps on setup (AXI4-Lite
-outputs at SS) and by up to 2.7 ps on hold (scan inputs at FF), which the
-chip's margins must cover.
+at each grade, in a top that holds the cluster's cell alone, and compared
+with the same constraints on the hand-off netlist and parasitics, which give
+the slacks of the constraints as read (Constraints, below). The excerpt
+below gives the worst slack of each boundary group at both grades, and how
+far the view lies from the netlist. A negative slack is a figure of the
+table like any other, so the comparison at 1.25 GHz is written for the
+release layout too. Where the view is optimistic, the chip's margins must
+cover the difference. On the reset inputs the view reads the bound's slack
+higher by about the first stages' clock insertion delay, for the reason
+given under Resets, so the chip times that bound on the netlist. The
+figures of all three corners are in ``views/boundary.txt`` of the cluster's
+build.
 
-.. list-table:: Worst boundary slack, netlist and view, run c14 (ps)
-   :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
-
-   * - Group
-     - SS setup, netlist
-     - SS setup, view
-     - SS hold, netlist
-     - SS hold, view
-     - FF hold, netlist
-     - FF hold, view
-   * - ``lane_in``
-     - 42.3
-     - 42.1
-     - 65.4
-     - 66.6
-     - 22.0
-     - 22.6
-   * - ``lane_out``
-     - 148.6
-     - 148.6
-     - 131.2
-     - 131.2
-     - 58.3
-     - 58.3
-   * - memory inputs
-     - 149.1
-     - 149.3
-     - 73.2
-     - 73.8
-     - 22.4
-     - 22.6
-   * - memory outputs
-     - 184.9
-     - 184.9
-     - 172.1
-     - 172.1
-     - 82.2
-     - 82.1
-   * - ``sync_ack``
-     - 64.5
-     - 64.3
-     - 191.3
-     - 192.3
-     - 81.7
-     - 82.0
-   * - ``sync_req``
-     - 198.5
-     - 198.7
-     - 216.8
-     - 216.2
-     - 103.4
-     - 103.3
-   * - AXI4-Lite inputs
-     - 149.6
-     - 149.2
-     - 62.4
-     - 64.0
-     - 26.7
-     - 27.6
-   * - AXI4-Lite outputs
-     - 576.1
-     - 576.7
-     - 160.8
-     - 160.6
-     - 72.6
-     - 72.6
-   * - scan inputs
-     - 143.8
-     - 142.1
-     - 36.1
-     - 37.6
-     - 26.1
-     - 28.8
-   * - scan outputs
-     - 118.4
-     - 118.3
-     - 126.0
-     - 125.9
-     - 56.5
-     - 56.3
-   * - monitor control lines
-     - 149.2
-     - 148.4
-     -
-     -
-     -
-     -
-   * - monitor status lines
-     - 78.3
-     - 78.3
-     -
-     -
-     -
-     -
-
-The reset inputs are left out of the comparison, because their bound is an
-exception from the ports that the model does not carry. The figures of all
-three corners are in ``views/boundary.txt`` of the cluster's build.
+.. include:: handoff/boundary.rst
 
 Constraints
 ~~~~~~~~~~~
@@ -549,7 +541,8 @@ arrival at the cluster's registers, through procedures of the sign-off
 installation that pick, at each corner, the register whose clock arrival
 lies nearest that mean and name it as the budgets' reference pin. Those
 constraints can be read only where the procedures are installed. The
-hand-off constraints stand alone. For each mode and corner, a timing of the
+hand-off constraints stand alone. For each grade, mode and corner, a timing
+of the
 hand-off netlist and parasitics, in the timer that sign-off runs, reads the
 committed file, writes back every constraint as it read it, and turns each
 budget into a plain delay from the clock edge at the cluster's clock pin.
@@ -557,61 +550,31 @@ That delay is the budget plus the reference register's clock arrival for an
 input, and the budget less it for an output, with the register's late
 arrival for every maximum and its early arrival for every minimum, as the
 timer reads a reference pin. Nothing is sourced and no procedure is called.
-The first lines of each file name the committed file, the reference
-registers and their arrivals.
+The timer writes no comments, so each exception (the reset pins' bound, the
+monitor lines' bounds and their hold exceptions) takes along the comments
+above it in the committed file, and the rule stops on an exception without
+one. The first lines of each file name the committed file, the corner, the
+grade, the reference registers and their arrivals. The functional files of
+the two grades differ only in the clock periods and the reset pins' bound,
+since the reference registers and their arrivals belong to the layout. The
+excerpt below gives them for run g1.
 
-.. list-table:: Hand-off constraints and their reference arrivals (ps)
-   :header-rows: 1
-   :widths: 26 30 14 15 15
 
-   * - File
-     - From
-     - Clock
-     - Early
-     - Late
-   * - ``xch_cluster.func.SS.sdc``
-     - ``constraints/xch_cluster.func.sdc``
-     - clk_core, clk_axi
-     - 443.2, 464.2
-     - 510.0, 525.5
-   * - ``xch_cluster.func.TT.sdc``
-     - ``constraints/xch_cluster.func.sdc``
-     - clk_core, clk_axi
-     - 324.5, 349.9
-     - 370.2, 394.9
-   * - ``xch_cluster.func.FF.sdc``
-     - ``constraints/xch_cluster.func.sdc``
-     - clk_core, clk_axi
-     - 254.2, 285.6
-     - 291.3, 321.3
-   * - ``xch_cluster.shift.SS.sdc``
-     - ``constraints/xch_cluster.shift.sdc``
-     - scan_clk
-     - 484.4
-     - 557.1
-   * - ``xch_cluster.shift.TT.sdc``
-     - ``constraints/xch_cluster.shift.sdc``
-     - scan_clk
-     - 352.7
-     - 404.6
-   * - ``xch_cluster.shift.FF.sdc``
-     - ``constraints/xch_cluster.shift.sdc``
-     - scan_clk
-     - 277.1
-     - 316.4
+.. include:: handoff/constraints.rst
 
 Each resolved file is read back in a fresh session with the hand-off
 netlist, parasitics and the Liberty views of the kit and the tile, and so
 are the constraints as read. Every port's worst setup and hold slack, and
 every port group's, must agree within 1 ps (``views/constraints.txt`` of
-the cluster's build). They agreed within 0.002 ps at all 3,433 ports in both
-modes and all three corners. A copy whose budget of one lane input was moved
-by 2 ps failed the comparison.
+the cluster's build). This runs for both grades of the functional mode and
+for the shift mode, at every corner, and the excerpt above gives the largest
+difference. A copy whose budget of one lane input was moved by 2 ps failed
+the comparison.
 
 Sign-off picks its reference registers in its own session and on its own
-extraction, so it may name another register near the mean. On this layout
-its registers' arrivals differ from those above by at most 2.5 ps (shift,
-SS), and its plain delays would differ by as much.
+extraction, so it may name another register near the mean, and its plain
+delays would then differ from these by the difference of the two registers'
+arrivals.
 
 Power grid
 ~~~~~~~~~~
@@ -628,17 +591,21 @@ checkerboard with the M9 straps under its pad. The chip's 16 um pad of a VDD
 bump covers the VDD strap whose centre lies 4 um west of the bump's centre,
 and a VSS pad covers the VSS strap 4 um east of it, so the chip joins the
 cluster only at the M9 under its pads. The monitor's site is marked, and no
-cluster M8 or M9 lies under its pad.
+cluster M8 or M9 lies under its pad. The excerpt below sums up the straps and
+bump sites of run g1's description, and the Monitor site excerpt gives its
+keep-out, window, pad and monitor ground.
+
+.. include:: handoff/grid.rst
 
 IR map
 ~~~~~~
 
 Sign-off analyses each level on its own. The cluster's analysis takes each
-tile as one current, at the power of the tile's own sign-off run (3.97 mW at
-peak exchange), drawn at a single node at the mean place of the tile's VDD
+tile as one current, at the power of the tile's own sign-off run at peak
+exchange, drawn at a single node at the mean place of the tile's VDD
 pin shapes and tied to every one of the tile's M6 supply pins through 1
-mOhm. All of a tile's pins therefore sit at that node's voltage, within
-6 uV, and the cluster's map gives that one voltage for the tile. The tile's
+mOhm. All of a tile's pins therefore sit at that node's voltage, and the
+cluster's map gives that one voltage for the tile. The tile's
 analysis feeds the tile at its twelve M6 supply pins at the full supply and
 gives the voltage at each of its cells' supply terminals. The sign-off
 command has no flat analysis of a hierarchy, so the map is built from the
@@ -650,10 +617,11 @@ the cell, placed by the tile instance's origin and orientation, with the
 south row mirrored (MX). The drop at a spine cell is the cluster's own. The
 drop on VSS is its rise above 0 V. ``xch_cluster.ir_VDD.csv.gz`` and
 ``xch_cluster.ir_VSS.csv.gz`` list every point with its place, drop in mV
-and instance, about 1.56 million a rail. ``xch_cluster.ir.txt`` gives the
+and instance. ``xch_cluster.ir.txt`` gives the
 worst point of each rail, the worst of the spine and of the tiles, each
 tile's drop at its pins, the worst of every 25 um square with the number of
-points in it, and the worst point at 1.25 times peak exchange. The rule
+points in it, and the drop at 1.25 times peak exchange, both at the map's
+worst point and as the sum of the two levels' worst drops. The rule
 stops when any of the four maps is missing or older than the layout it
 belongs to.
 
@@ -661,36 +629,18 @@ The sum holds each tile's pins at one voltage, so it leaves out how the
 cluster's grid varies along a tile's pins. The monitor's current is left
 out, as the Monitor site section says.
 
-.. list-table:: Static drop at peak exchange, summed map
-   :header-rows: 1
-   :widths: 10 20 22 30 18
+The excerpt below gives the map of run g1: the worst point of each rail,
+the worst of each part, and the drop against the limits. Its first table
+holds the summed map's worst points, and the second says which part each
+lies in and how much of a tile's drop is the cluster's at the tile's pins.
+The third table gives the cluster's own analysis against its 2.1% share at
+peak exchange, and both levels at 1.25 times peak exchange against the 3%
+limit. There the project's targets check adds the worst drop of each level,
+which lie at different points, so it reads higher than the summed map's
+worst point. The map's squares hold every point of the map, and the excerpt
+counts them.
 
-   * - Rail
-     - Worst point
-     - Place (um)
-     - Instance
-     - At 1.25 times
-   * - VDD
-     - 16.36 mV, 2.34%
-     - (40.10, 174.96)
-     - ``u_spine.u_lanes.broadcast_q[14]``
-     - 2.92%
-   * - VSS
-     - 10.47 mV, 1.50%
-     - (19.95, 123.93)
-     - spine cell ``_05364_``
-     - 1.87%
-
-Both worst points lie in the spine, where the map's figure is the cluster's
-own. Inside the tiles the worst is 5.83 mV on VDD at
-``u_tile6/clkbuf_leaf_34_clk_core`` (166.55, 10.47), of which 4.50 mV is the
-cluster's drop at the tile's pins, and 6.21 mV on VSS at
-``u_tile4/clkbuf_leaf_34_clk_core`` (23.56, 10.20). The project's targets
-check adds the worst drop of each level, which lie at different points, and
-so reads 3.16% on VDD and 2.13% on VSS at 1.25 times, against 2.92% and
-1.87% at the map's worst points. These figures
-are of the cluster's IR step on this layout together with the tile's last
-whole sign-off run.
+.. include:: handoff/ir.rst
 
 Scan chain order
 ~~~~~~~~~~~~~~~~

@@ -95,6 +95,7 @@ set grade_names {1125 "1.125 GHz" 1250 "1.25 GHz" both "both grades"}
 # IR map
 set path $handoff/xch_cluster.ir.txt
 set ir {}
+set points {}
 set squares 0
 foreach {number line} [report_lines $path] {
   set fields [regexp -all -inline {\S+} $line]
@@ -139,6 +140,7 @@ foreach {number line} [report_lines $path] {
         unparsed $path $number
       }
       incr squares
+      dict incr points [lindex $fields 0] [lindex $fields 5]
     }
     default {
       unparsed $path $number
@@ -192,6 +194,8 @@ foreach net {VDD VSS} {
 append text \n [table "Drop against the limits, run $run" {10 24 22 26 18} \
                   {Rail "Cluster's own analysis, peak exchange" "Summed map, 1.25 times" \
                      "Sum of both levels' worst drops, 1.25 times" "Limit at 1.25 times"} $rows]
+append text "\nThe map's 25 um squares hold [grouped [need $points VDD "the VDD squares in $path"] 0] points on VDD and\n"
+append text "[grouped [need $points VSS "the VSS squares in $path"] 0] on VSS.\n"
 excerpt ir handoff/xch_cluster.ir.txt $text
 
 # boundary comparison
@@ -502,6 +506,8 @@ set window_pieces [llength [lmap piece $ground { if {[lindex $piece 0] > 205.0 |
 append text "\nThe monitor ground is [llength $ground] pieces of M6 VSS strap, [join $widths { and }] um wide, on\n"
 append text "[llength $centres] centre lines [join $steps { and }] um apart, of which $window_pieces stop at the window.\n"
 
+excerpt monitor_site handoff/xch_cluster.grid.txt $text
+
 set rows {}
 foreach key [lsort -index 0 [lsort -dictionary -index 1 [dict keys $straps]]] {
   lassign $key net layer direction width
@@ -524,7 +530,7 @@ foreach key [lsort -index 0 [lsort -dictionary -index 1 [dict keys $straps]]] {
   }
   lappend rows [list $net $layer $direction $width $main $count]
 }
-append text \n [table "Straps of the grid description, run $run" {10 10 16 18 22 24} \
+set text [table "Straps of the grid description, run $run" {10 10 16 18 22 24} \
                   {Net Layer Direction "Width (um)" "Commonest pitch (um)" "Pieces"} $rows]
 foreach name {VDD VSS monitor} {
   need $bumps $name "$name bump sites in $path"
