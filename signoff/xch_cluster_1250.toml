@@ -14,3 +14,7 @@ sdc = ["constraints/xch_cluster.shift.sdc"]
 # the reset pins' bound, one clk_core cycle of this grade
 [timing]
 max_delay_ns = 0.800
+
+# peak exchange at this grade's clock
+[power]
+workload = "test=workload +period_ns=0.8"

@@ -49,3 +49,7 @@ load_ff = 3
 name = "rst_n"
 input_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
+
+# peak exchange at this grade's clock
+[power]
+workload = "test=workload +period_ns=0.8"

@@ -65,14 +65,16 @@ proc tile_pins {tile expression} {
 
 # west end
 # the 768 remote lane broadcast registers and the 256 egress registers sit
-# under the lane pins; broadcast_q holds the local lanes in its low 256 bits
+# under the lane pins; broadcast_q holds the local lanes in its low 256 bits.
+# The fence is 20 um wide: at 14 um the hold cells that the lane inputs need
+# at 800 ps found the rows packed, and hold ended at +8.9 ps (run g3).
 set west_cells {}
 foreach inst [spine_cells {^u_spine\.u_lanes\.(broadcast|egress)_q}] {
   if {![regexp {broadcast_q\\?\[([0-9]+)} [$inst getName] -> bit] || $bit >= 256} {
     lappend west_cells $inst
   }
 }
-set west_width 14.0
+set west_width 20.0
 fence west [list $core_west $spine_low [expr {$core_west + $west_width}] $spine_high] $west_cells
 
 # local lanes and per-tile release
