@@ -8,7 +8,8 @@ case, its severity, the fix that the plan took or the reason for none, and
 the test or run that covers it. Rows R1 to R13 come from the first review, S1
 to S4 from the second and M1 to M4 from the review of the monitor site. Row B1
 is a fault that the crossing check and flat timing found in the netlist, and
-its fix changed the reset structure.
+its fix changed the reset structure. Rows G1 and G2 come from the review of
+the 1.25 GHz grade, and rows F1 to F4 from a reading of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +219,65 @@ its fix changed the reset structure.
        timing of both modes with no path from ``rst_core_n`` into a tile;
        equivalence with the RTL
 
+   * - G1
+     - The plan scaled every port budget by 0.9 with the period, so the chip
+       gave up 48.5 ps on ``lane_in``, 35.5 ps on the memory ports and 89 ps
+       on AXI4-Lite. A compute tile's read path that used 340 of its 355 ps
+       fails a scaled 319.5 ps, while the cluster has about 60 ps to spare on
+       the same port at 800 ps.
+     - high
+     - The port budgets stay as specified, in ps, at both grades, and the
+       whole 88.9 ps comes out of the cluster's side. The paths from the
+       input pins to their first registers are the levers.
+     - run g1 (the release layout timed at 800 ps, by class); sign-off of
+       ``xch_cluster_1250`` with its locked budgets
+   * - G2
+     - The broadcast cycle estimate used 250 ps of wire, where R9 measured
+       343 ps on M4.
+     - low
+     - The estimate is restated at about 610 ps with derate against 773 ps.
+     - run g1: broadcast slack at 800 ps
+   * - F1
+     - The IR section of the integration notes gave VDD 16.36 mV (2.34%) and
+       3.16% from the targets check as the release layout's. They were the
+       figures of layout m2 in run c11, so a chip team would take VDD for
+       over its limit.
+     - high
+     - The notes quote hand-off figures only from excerpts that
+       ``make cluster-excerpts RUN=...`` writes from the hand-off's reports,
+       each naming its run; the generator stops on an unparsed line or a
+       missing figure.
+     - run g1; CI cases with an unparsed line and a missing figure
+   * - F2
+     - The README said release 1.0 is tagged ``v1.0``, but the landed
+       repository carries no tag.
+     - low
+     - The release is named by its commit, e54aa68; a tag stands only where
+       a repository carries one.
+     - README and the record of run c15
+   * - F3
+     - Flat timing of run c14 read func hold at SS +27.9 ps and shift setup
+       +78.3 ps, clean builds of the same layouts +26.4 and +81.9 ps. The
+       rule chose the sign-off's or the flow's netlist and parasitics by
+       file dates, and c14's build had the flow's extraction of the cluster.
+     - medium
+     - Flat timing always reads the sign-off's export and extraction of both
+       levels and stops when one is missing or its DEF is not the layout's;
+       it runs at both grades.
+     - run c16: every combination of files on the rebuilt release layouts;
+       the rule stops on another layout's sign-off folder and on a missing
+       one
+   * - F4
+     - The Liberty views left out the reset pins' bound and their hold
+       checks, so the chip timed ``rst_core_n`` and ``rst_axi_n`` against a
+       view that differed from the netlist.
+     - medium
+     - The views are written without the reset exceptions and carry the
+       setup and hold checks at the synchronizers' first stages. The
+       hand-off constraints carry the bound, one clk_core cycle of the grade,
+       with its reason, and the boundary table has reset rows.
+     - run g1: ``views/boundary.txt`` at both grades
+
 Results
 -------
 
@@ -284,3 +344,33 @@ Results
        at SS went from +17.0 ps (c10) to +44.3 ps (m1, run c11), +43.3 ps
        in runs c12 and c14, and its worst path is inside a tile;
        equivalence and RTL checks pass
+   * - G1
+     - confirmed: at 800 ps the release layout missed setup on ``lane_in``
+       (-42.0 ps), ``sync_ack`` (-17.2 ps) and the AXI4-Lite inputs
+       (-21.7 ps), and also on the bridge's core side (-27.7 ps) and the
+       tiles' configuration read data into the bridge (-24.8 ps) (run g1).
+       The lane registers now sit at their pins' height and the west fence
+       is 20 um wide (runs g3, g4); results of the 1.25 GHz sign-off are in
+       run g4
+   * - G2
+     - confirmed in sign, corrected in size: the broadcast paths pass at
+       800 ps but keep +22.5 ps, not about 160 ps, because the register's
+       clock to output is 94.5 ps, buffers stand behind it and the tile's
+       lane select with its hold buffer takes more than 150 ps (run g1)
+   * - F1
+     - the g1 excerpts give VDD 8.770 mV (1.25%) at (19.90, 86.40) and VSS
+       10.395 mV (1.49%) at (20.33, 123.39), 1.57% and 1.86% at 1.25 times;
+       both CI cases fail as they must
+   * - F2
+     - README and runs name the commit
+   * - F3
+     - the flow's cluster files with the tile's sign-off files reproduce
+       c14 to the last digit, the sign-off's files of both levels give c15's
+       figures, and the thread count changes nothing (run c16)
+   * - F4
+     - the views carry the reset pins' setup and hold checks; the bound
+       reads +612.7 ps at 1.125 GHz and +523.8 ps at 1.25 GHz on the
+       netlist (run g1). On the view it reads about 446 ps better at SS,
+       because the model folds the clock insertion delay into the check, so
+       the chip must time the bound on the hand-off netlist and SPEF; this
+       stays listed as a weakness

@@ -8,8 +8,9 @@ the cluster from the rest of the chip. Every tile sends one 32-bit word a
 cycle on its own lane, and each of its two receive ports lands one lane in
 each cycle that the compiler planned. Nothing is acknowledged, so every path
 of the exchange has a fixed latency that programs are compiled against. The
-chip carries 184 clusters. The cluster is built in ASAP7, has no macros, and
-runs at 1.125 GHz, the word rate of the 36 Gb/s chip-to-chip lanes.
+chip carries 184 clusters. The cluster is built in ASAP7 and has no macros.
+It comes in two speed grades from one layout: 1.125 GHz, the word rate of
+the 36 Gb/s chip-to-chip lanes, and 1.25 GHz, that of 40 Gb/s lanes.
 
 The ports, registers and the cycle of every exchange event are given in the
 Interface chapter. This chapter gives the structure, clocking, reset, test,
@@ -187,17 +188,17 @@ Clocking
    :widths: 14 22 64
 
    * - Clock
-     - Period
+     - Period at 1.125 / 1.25 GHz
      - Relation
    * - clk_core
-     - 888.88 ps
+     - 888.88 / 800 ps
      - main clock of every tile and of the spine
    * - clk_axi
-     - 1,777.76 ps
+     - 1,777.76 / 1,600 ps
      - divided by two from clk_core at the chip clock generator, rising
        edges on alternate clk_core rising edges; timed as synchronous
    * - scan_clk
-     - 10 ns
+     - 10 ns at both
      - shift only, asynchronous to both
 
 The two clock multiplexers at the roots of the clk_core and clk_axi trees are

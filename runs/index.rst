@@ -220,6 +220,16 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - -
      - -
+   * - g1
+     - both levels
+     - release layouts rebuilt from committed files, timed at 800 ps by
+       the sign-off command: tile / cluster
+     - -45.6 / -43.4
+     - 14 / 706 ends
+     - +9.4 / +12.0
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -247,3 +257,4 @@ Records
    c13_repeater_placement
    c15_release
    c16_flat_timing_cause
+   g1_baseline_800
