@@ -225,7 +225,7 @@ placed blocks. A dash marks a figure that the run did not reach.
      - release layouts rebuilt from committed files, timed at 800 ps by
        the sign-off command: tile / cluster
      - -45.6 / -43.4
-     - 14 / 706 ends
+     - -265 / -5,951
      - +9.4 / +12.0
      - -
      - -
