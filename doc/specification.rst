@@ -513,12 +513,121 @@ Timing budgets
 
 The broadcast cycle is the longest wire of the design. Each broadcast
 register drives all eight tiles and, for a local lane, the west egress
-register, over a net of up to about 350 um. At the slow corner its budget is
-about 60 ps clock to output, 250 ps of buffered wire on M4 and M6, 150 ps of
-lane select and 25 ps of setup, 485 ps in all, against 888.88 ps less 27 ps
-of uncertainty and 5% derate, which leaves about 330 ps. The tile's own port
-budgets follow from this cycle and from the spine's registers beside each
-tile, and are held in the tile's sign-off configuration.
+register, over a net of up to about 350 um. At the slow corner the release
+layout took 94.5 ps from clock to output, 300 ps of buffers, repeaters and
+wire on M4 and M6 to the tile's pin, and the tile's lane select to its
+landing register, and kept +22.5 ps at 800 ps (run g1). The estimate of
+about 610 ps that the review of the 1.25 GHz grade gave was low by the
+register's clock to output, the buffers behind it and the tile's hold
+buffer on the lane select.
+
+The tile's own port budgets are the part of each cycle that the spine's
+side of a tile pin takes, counted like any port budget from the mean clock
+arrival at the tile's registers. None of the spine's delays beside a tile
+depends on the period, so the budgets are the same in ps at both grades.
+
+.. list-table:: Tile port budgets and the spine's share at SS (ps)
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Tile ports
+     - Budget
+     - Share
+     - Note
+   * - ``lane_in``
+     - 400
+     - 443
+     - broadcast register, trunk and column buffer
+   * - ``lane_out``
+     - 300
+     - 151
+     - egress or broadcast register beside the tile
+   * - ``mem_rd_data``
+     - 355
+     - 463
+     - the cluster's 355 ps and the spine's hold cells
+   * - memory outputs
+     - 355
+     - 464
+     - the cluster's 355 ps and the route to the die edge
+   * - ``cfg_*`` inputs
+     - 400
+     - 499
+     - from the configuration master at the east end
+   * - ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
+     - 400
+     - 514
+     - to the bridge at the east end
+   * - ``sync_go``, ``rst_n``
+     - 400
+     - 223, 403
+     - release stage and sync register beside the tile
+   * - ``sync_rdy``
+     - 400
+     - 358
+     - to the sync merge at the east end
+   * - ``scan_in``, ``scan_out``, func
+     - 400
+     - 508, 429
+     - chain stitches between tiles and spine
+
+The shares are those of the 1.25 GHz layout at 800 ps, flat at SS with the
+flow's extraction (``flow/xch_cluster/tile_budgets.tcl``, run g4). Where a share exceeds the budget, the tile's own path
+behind that pin is shorter than its budget allows by more than the excess,
+so the boundary is met. The tile's stand-alone sign-off does not show this:
+the cluster's sign-off, which times each tile by its Liberty views, and flat
+timing across the hierarchy are the checks of every tile pin.
+
+Speed grades
+------------
+
+The cluster has one layout at each level and two speed grades. The layout
+is implemented at 1.25 GHz and signed off under both grades' configurations,
+so the 1.125 GHz grade holds at every release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - 1.125 GHz
+     - 1.25 GHz
+   * - sign-off configurations
+     - ``xch_tile``, ``xch_cluster``
+     - ``xch_tile_1250``, ``xch_cluster_1250``
+   * - ``XCH_GRADE`` in the constraints
+     - 1125
+     - 1250
+   * - clk_core, clk_axi
+     - 888.88 ps, 1,777.76 ps
+     - 800 ps, 1,600 ps
+   * - scan_clk
+     - 10 ns
+     - 10 ns
+   * - cluster port budgets
+     - as above
+     - the same, in ps
+   * - tile port budgets
+     - as above
+     - the same, in ps
+   * - reset pins' bound
+     - 888.88 ps
+     - 800 ps
+   * - monitor lines
+     - 250 ps
+     - 250 ps
+   * - power workload
+     - peak exchange at 888.88 ps
+     - peak exchange at 800 ps
+
+The chip's side of every port is register, wire and memory timing that does
+not get faster with the clock, so the whole 88.9 ps of the shorter cycle
+comes out of the cluster's side. Uncertainty, derates, corners and hold
+constraints are those of the 1.125 GHz grade, and the shift mode is the
+same in both. Programs compiled for release 1.0 run unchanged, because both
+latencies stay at two cycles and the throughput at one word sent and two
+landed per tile and cycle; the testbench and the reference model are
+clock-free, so their results hold for both grades.
 
 The monitor lines have no clock and no port budget. Each is bounded at 250 ps
 from its input port to its output port at the slow corner, in both modes,

@@ -3,8 +3,10 @@ ifeq ($(BLOCK),xch_cluster)
 handoff_dir := $(BUILD)/handoff
 views_dir := $(BUILD)/views
 VIEW_THREADS ?= 4
-SIGNOFF_IR_DIR ?= build/signoff/xch_cluster/ir
-TILE_SIGNOFF_IR_DIR ?= build/signoff/xch_tile/ir
+# the IR map is that of the 1.25 GHz grade, whose peak exchange draws the
+# most current
+SIGNOFF_IR_DIR ?= build/signoff/xch_cluster_1250/ir
+TILE_SIGNOFF_IR_DIR ?= build/signoff/xch_tile_1250/ir
 TCLSH ?= tclsh
 handoff_corners := SS TT FF
 
