@@ -78,3 +78,19 @@ ended at +16.9 ps setup and +14.1 ps hold at FF.
      - +8.9
      - +14.1
      - flow, final
+
+Sign-off of g4
+--------------
+
+The whole sign-off command ran on the g4 layouts under all four
+configurations, the two levels side by side. Both tile runs gave SIGNOFF
+PASS (``xch_tile`` and ``xch_tile_1250``, 27 passed each; setup +120.8 ps at
+1.125 GHz and +31.9 ps at 1.25 GHz, hold +9.35 ps). Both cluster runs passed
+28 checks and failed ``levels`` alone, because they started before the
+tile's runs had ended and found no passing run of the tile on its GDS; their
+power (30.6 and 34.0 mW) therefore leaves out the tiles, and their IR figures
+are not the peak exchange's. Setup read +106.0 ps at 1.125 GHz and +17.1 ps
+at 1.25 GHz, hold +10.5 ps at FF. The cluster runs must be made again after
+the tile's runs, and the hand-off, flat timing and targets on g4 follow from
+them; none of these was run on g4. The scan simulation of g4 and the
+four-state reset simulation passed.
