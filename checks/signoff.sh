@@ -3,25 +3,47 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=build/signoff_steps
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
 
-step() {
+# each step leaves its log and a verdict file; the count at the end reads
+# the verdicts, so that steps run side by side are counted too, and a step
+# that left no verdict counts as failed
+steps=()
+run_step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
   else
-    echo "FAIL $name ($((SECONDS - start)) s)"
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
     tail -20 "$out/$name.log"
-    failed=$((failed + 1))
   fi
 }
+step() {
+  steps+=("$1")
+  run_step "$@"
+}
 
-# RELEASE=1 runs both sign-offs against the release bars, with nothing open
+# two steps side by side, their commands parted by --; the sign-offs of the
+# two grades read the same databases and write separate folders
+pair() {
+  local first=$1 second=$2
+  shift 2
+  local split=1
+  while [ "$split" -le $# ] && [ "${!split}" != -- ]; do
+    split=$((split + 1))
+  done
+  local one=("${@:1:split-1}") two=("${@:split+1}")
+  steps+=("$first" "$second")
+  run_step "$first" "${one[@]}" &
+  local pid=$!
+  run_step "$second" "${two[@]}"
+  wait "$pid"
+}
+
+# RELEASE=1 runs the four sign-offs against the release bars, with nothing open
 release=()
 if [ "${RELEASE:-0}" = 1 ]; then
   release=(--release)
@@ -29,15 +51,17 @@ fi
 
 # tile to GDS and its views, then its sign-off at both grades
 step tile_layout make tile-final tile-gds tile-views tile-picture
-step tile_signoff signoff run signoff/xch_tile.toml -j 4 "${release[@]}"
-step tile_signoff_1250 signoff run signoff/xch_tile_1250.toml -j 4 "${release[@]}"
+pair tile_signoff tile_signoff_1250 \
+  signoff run signoff/xch_tile.toml -j 4 "${release[@]}" -- \
+  signoff run signoff/xch_tile_1250.toml -j 4 "${release[@]}"
 
 # cluster to GDS, then its sign-off at both grades, which needs the tile's
 step cluster_layout make cluster-final cluster-gds cluster-picture
-step cluster_signoff signoff run signoff/xch_cluster.toml -j 4 "${release[@]}"
-step cluster_signoff_1250 signoff run signoff/xch_cluster_1250.toml -j 4 "${release[@]}"
+pair cluster_signoff cluster_signoff_1250 \
+  signoff run signoff/xch_cluster.toml -j 4 "${release[@]}" -- \
+  signoff run signoff/xch_cluster_1250.toml -j 4 "${release[@]}"
 
-# the cluster's hand-off, whose IR map is read from the 1.125 GHz sign-off
+# the hand-off, whose IR maps are read from the 1.25 GHz sign-offs
 step handoff make tile-handoff cluster-handoff
 
 # the project's own scripts
@@ -54,5 +78,14 @@ step flat_timing_1250 make flat-timing-1250
 step cluster_chains make cluster-chains
 step targets make targets
 
+passed=0
+failed=0
+for name in "${steps[@]}"; do
+  if grep -qs '^PASS' "$out/$name.verdict"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
