@@ -76,12 +76,9 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
 
-# the tile, hardened and placed eight times
-[[macro]]
-name = "xch_tile"
-lef = "build/xch_tile/views/xch_tile.lef"
-gds = "build/xch_tile/final.gds"
-lib = { slow = "build/xch_tile/views/xch_tile_SS.lib", typical = "build/xch_tile/views/xch_tile_TT.lib", fast = "build/xch_tile/views/xch_tile_FF.lib" }
+# the tile, hardened and placed eight times, is given by each grade's
+# configuration, since each copy counts with the power of the tile's
+# sign-off run of the same grade
 
 # reset pins
 # both reset pins are asynchronous and enter only the first stages of the

@@ -14,3 +14,13 @@ sdc = ["constraints/xch_cluster.shift.sdc"]
 # the reset pins' bound, one clk_core cycle of this grade
 [timing]
 max_delay_ns = 0.889
+
+# the tile, hardened and placed eight times; each copy counts with the power
+# of the tile's sign-off run at this grade (xch_tile), which must pass on the
+# same GDS and RTL
+[[macro]]
+name = "xch_tile"
+lef = "build/xch_tile/views/xch_tile.lef"
+gds = "build/xch_tile/final.gds"
+lib = { slow = "build/xch_tile/views/xch_tile_SS.lib", typical = "build/xch_tile/views/xch_tile_TT.lib", fast = "build/xch_tile/views/xch_tile_FF.lib" }
+report = "build/signoff/xch_tile/report.json"

@@ -18,3 +18,13 @@ max_delay_ns = 0.800
 # peak exchange at this grade's clock
 [power]
 workload = "test=workload +period_ns=0.8"
+
+# the tile, hardened and placed eight times; each copy counts with the power
+# of the tile's sign-off run at this grade (xch_tile_1250), which must pass on the
+# same GDS and RTL
+[[macro]]
+name = "xch_tile"
+lef = "build/xch_tile/views/xch_tile.lef"
+gds = "build/xch_tile/final.gds"
+lib = { slow = "build/xch_tile/views/xch_tile_SS.lib", typical = "build/xch_tile/views/xch_tile_TT.lib", fast = "build/xch_tile/views/xch_tile_FF.lib" }
+report = "build/signoff/xch_tile_1250/report.json"
