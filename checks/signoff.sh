@@ -26,21 +26,27 @@ step() {
   run_step "$@"
 }
 
-# two steps side by side, their commands parted by --; the sign-offs of the
-# two grades read the same databases and write separate folders
-pair() {
-  local first=$1 second=$2
-  shift 2
-  local split=1
-  while [ "$split" -le $# ] && [ "${!split}" != -- ]; do
-    split=$((split + 1))
+# steps side by side, each a name and its command, parted by --; each
+# writes its own files, and the group ends when all have ended
+together() {
+  local group=() pids=()
+  while [ $# -gt 0 ]; do
+    if [ "$1" = -- ]; then
+      steps+=("${group[0]}")
+      run_step "${group[@]}" &
+      pids+=($!)
+      group=()
+    else
+      group+=("$1")
+    fi
+    shift
   done
-  local one=("${@:1:split-1}") two=("${@:split+1}")
-  steps+=("$first" "$second")
-  run_step "$first" "${one[@]}" &
-  local pid=$!
-  run_step "$second" "${two[@]}"
-  wait "$pid"
+  if [ ${#group[@]} -gt 0 ]; then
+    steps+=("${group[0]}")
+    run_step "${group[@]}" &
+    pids+=($!)
+  fi
+  wait "${pids[@]}"
 }
 
 # RELEASE=1 runs the four sign-offs against the release bars, with nothing open
@@ -49,32 +55,39 @@ if [ "${RELEASE:-0}" = 1 ]; then
   release=(--release)
 fi
 
-# tile to GDS and its views, then its sign-off at both grades
+# both levels to GDS; the cluster's layout reads the tile's views
 step tile_layout make tile-final tile-gds tile-views tile-picture
-pair tile_signoff tile_signoff_1250 \
-  signoff run signoff/xch_tile.toml -j 4 "${release[@]}" -- \
-  signoff run signoff/xch_tile_1250.toml -j 4 "${release[@]}"
-
-# cluster to GDS, then its sign-off at both grades, which needs the tile's
 step cluster_layout make cluster-final cluster-gds cluster-picture
-pair cluster_signoff cluster_signoff_1250 \
-  signoff run signoff/xch_cluster.toml -j 4 "${release[@]}" -- \
-  signoff run signoff/xch_cluster_1250.toml -j 4 "${release[@]}"
 
-# the hand-off, whose IR maps are read from the 1.25 GHz sign-offs
-step handoff make tile-handoff cluster-handoff
-
-# the project's own scripts
+# the tile's sign-off at both grades, beside the simulations, which read the
+# netlists alone
 kit_lef=$FLOW_HOME/platforms/asap7/lef
+together \
+  tile_signoff signoff run signoff/xch_tile.toml -j 4 "${release[@]}" -- \
+  tile_signoff_1250 signoff run signoff/xch_tile_1250.toml -j 4 "${release[@]}" -- \
+  tile_scan_sim make tile-scan-sim -- \
+  cluster_scan_sim make cluster-scan-sim -- \
+  reset_x make reset-x
+
+# the cluster's sign-off at both grades, which needs the tile's passing runs
+together \
+  cluster_signoff signoff run signoff/xch_cluster.toml -j 6 "${release[@]}" -- \
+  cluster_signoff_1250 signoff run signoff/xch_cluster_1250.toml -j 6 "${release[@]}"
+
+# the hand-off, whose IR maps are read from the 1.25 GHz sign-offs, beside
+# flat timing, which reads both levels' sign-off netlists and parasitics;
+# the 1.25 GHz grade's flat timing follows, since the shift sessions that
+# both grades share are made once
+together \
+  handoff make tile-handoff cluster-handoff -- \
+  flat_timing_1125 make flat-timing-1125
+step flat_timing_1250 make flat-timing-1250
+
+# the project's own scripts on the layout
 step cluster_monitor_site python3 checks/floorplan_check.py xch_cluster build/xch_cluster/final.def \
   --lef "$kit_lef/asap7_tech_1x_201209.lef" --lef "$kit_lef/asap7sc7p5t_28_R_1x_220121a.lef" \
   --lef "$kit_lef/asap7sc7p5t_28_L_1x_220121a.lef" --lef "$kit_lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
   --lef build/xch_tile/xch_tile.lef --setup flow/xch_cluster/setup.tcl --stage routed
-step tile_scan_sim make tile-scan-sim
-step cluster_scan_sim make cluster-scan-sim
-step reset_x make reset-x
-step flat_timing_1125 make flat-timing-1125
-step flat_timing_1250 make flat-timing-1250
 step cluster_chains make cluster-chains
 step targets make targets
 
