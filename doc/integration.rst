@@ -155,13 +155,16 @@ constraints are written once and serve both. The Liberty views hold no
 clock period. ``make cluster-handoff`` writes them with the functional
 constraints of each grade and requires every figure of the two to agree
 within 0.01 ps, so one set serves both grades (Timing views). The IR map is
-at the peak-exchange power of the 1.125 GHz grade.
+at the peak-exchange power of the 1.25 GHz grade, which draws the most
+current.
 
-The release layout was closed at 1.125 GHz. Its hand-off at 1.25 GHz (run
-g1) gives negative setup slack on ``lane_in``, ``sync_ack`` and the AXI4-Lite
-inputs, as the boundary excerpt under Timing views shows, and its views give
-clk_core a minimum period above 800 ps at SS. A chip at 1.25 GHz needs a
-later release, closed at that grade.
+The layout of run g4 is implemented at 800 ps. Its hand-off gives
+positive setup and hold slack on every boundary group at both grades, on
+the netlist and on the Liberty views (excerpt under Timing views). Release
+1.0's layout, which main no longer holds, gave negative setup slack at
+1.25 GHz on ``lane_in``, ``sync_ack`` and the AXI4-Lite inputs (run g1).
+Release 1.1 is not made yet, since flat timing of g4 misses hold on the lane
+inputs (Checks run and not run).
 
 Clocks
 ------
@@ -322,38 +325,46 @@ tiles flattened, because at FF the clock reaches the tiles' registers about
 Checks run and not run
 ----------------------
 
-The sign-off figures below are of the release layout: the tile of run t6
-and the cluster of run c14, whose sign-off was run on the build of commit
-b21cb6c. The release run c15 rebuilds both from a clean checkout of the
-release commit, and flat timing is that run's (``runs/``). The figures of
-the hand-off's own checks are of run g1, the release layout rebuilt from the
-committed files of commit 08bdac5, with both levels' sign-off IR analysis
-and the hand-off written at both speed grades. They are in the excerpt
-after the table.
+The figures below are of the layouts of run g4, built from commit 7d5221c
+and signed off under both grades' configurations (``runs/``). The figures of
+the hand-off's own checks are in the excerpt after the table, from the same
+run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 48 18
+   :widths: 30 35 35
 
    * - Check
-     - Result
-     - Run
+     - 1.125 GHz
+     - 1.25 GHz
    * - cluster sign-off, both modes, SS, TT and FF
-     - SIGNOFF PASS; setup +45.5 ps at SS, hold +12.0 ps at FF,
-       64.4 mW at peak exchange, worst slew 0.246 ns of 0.32
-     - c14
+     - SIGNOFF PASS; setup +106.0 ps at SS, hold +10.5 ps at FF, 64.9 mW
+       at peak exchange, worst slew 0.287 ns of 0.32
+     - SIGNOFF PASS; setup +17.1 ps at SS, hold +10.5 ps at FF, 72.1 mW
+       at peak exchange, worst slew 0.287 ns of 0.32
    * - tile sign-off
-     - SIGNOFF PASS; setup +43.3 ps, hold +9.4 ps, 4.27 mW
-     - t6
+     - SIGNOFF PASS; setup +120.8 ps, hold +9.35 ps, 4.29 mW
+     - SIGNOFF PASS; setup +31.9 ps, hold +9.35 ps, 4.76 mW
    * - flat timing across the hierarchy
-     - setup +43.3 ps at SS; hold +9.4 ps (func) and +11.1 ps (shift) at FF
-     - c15
+     - setup +108.4 ps at SS; hold at FF -1.6 ps (func) and -4.2 ps
+       (shift): missed
+     - setup +19.5 ps at SS; hold at FF -1.6 ps (func) and -4.2 ps
+       (shift): missed
    * - scan shift and capture simulation of the routed cluster
      - 59 chains, 29,543 flops, 23,346,190 bits checked, no mismatch
-     - c14
+     - the same (shift runs at scan_clk)
    * - four-state reset simulation
      - pass
-     - c14
+     - pass
+
+Flat timing misses hold only on lane inputs into the spine's lane
+registers. With the tiles flattened, the budgets' reference, the mean clock
+arrival at the port registers, takes in the tiles' registers, which the
+clock reaches 15 ps earlier at FF, so these paths read about 15 ps worse
+than in the cluster's own timing, which the hand-off constraints and views
+carry (+14.8 ps at FF). A chip that clocks the lane sources at the
+reference that the hand-off constraints give meets hold there; one that
+clocks them at the tiles' arrival does not, by up to 4.2 ps.
 
 .. include:: handoff/checks.rst
 
@@ -424,8 +435,9 @@ The tile's own views, which the cluster's layout and timing read, come from
      - ``xch_cluster.scan_chains.txt``
      - every chain from ``scan_in[N]`` to ``scan_out[N]``, flop by flop
 
-The figures below are excerpts of the hand-off reports of run g1, which
-``make cluster-excerpts RUN=g1`` writes into ``doc/handoff``.
+The figures below are excerpts of the hand-off reports of run g4, the
+layout of release 1.1, which ``make cluster-excerpts RUN=g4`` writes into
+``doc/handoff``.
 
 Abstract
 ~~~~~~~~
@@ -502,7 +514,7 @@ speed grade. ``make cluster-handoff`` writes each corner's view again with
 the constraints of the 1.25 GHz grade and compares every figure of the two,
 words exactly and numbers within 0.01 ps. The hand-off's views are those
 written at 1.125 GHz, and their first line says so. The excerpt below gives
-the comparison of run g1.
+the comparison of run g4.
 
 .. include:: handoff/views.rst
 
@@ -524,8 +536,7 @@ with the same constraints on the hand-off netlist and parasitics, which give
 the slacks of the constraints as read (Constraints, below). The excerpt
 below gives the worst slack of each boundary group at both grades, and how
 far the view lies from the netlist. A negative slack is a figure of the
-table like any other, so the comparison at 1.25 GHz is written for the
-release layout too. Where the view is optimistic, the chip's margins must
+table like any other. Where the view is optimistic, the chip's margins must
 cover the difference. On the reset inputs the view reads the bound's slack
 higher by about the first stages' clock insertion delay, for the reason
 given under Resets, so the chip times that bound on the netlist. The
@@ -558,7 +569,7 @@ one. The first lines of each file name the committed file, the corner, the
 grade, the reference registers and their arrivals. The functional files of
 the two grades differ only in the clock periods and the reset pins' bound,
 since the reference registers and their arrivals belong to the layout. The
-excerpt below gives them for run g1.
+excerpt below gives them for run g4.
 
 
 .. include:: handoff/constraints.rst
@@ -593,7 +604,7 @@ bump covers the VDD strap whose centre lies 4 um west of the bump's centre,
 and a VSS pad covers the VSS strap 4 um east of it, so the chip joins the
 cluster only at the M9 under its pads. The monitor's site is marked, and no
 cluster M8 or M9 lies under its pad. The excerpt below sums up the straps and
-bump sites of run g1's description, and the Monitor site excerpt gives its
+bump sites of run g4's description, and the Monitor site excerpt gives its
 keep-out, window, pad and monitor ground.
 
 .. include:: handoff/grid.rst
@@ -630,7 +641,7 @@ The sum holds each tile's pins at one voltage, so it leaves out how the
 cluster's grid varies along a tile's pins. The monitor's current is left
 out, as the Monitor site section says.
 
-The excerpt below gives the map of run g1: the worst point of each rail,
+The excerpt below gives the map of run g4: the worst point of each rail,
 the worst of each part, and the drop against the limits. Its first table
 holds the summed map's worst points, and the second says which part each
 lies in and how much of a tile's drop is the cluster's at the tile's pins.
