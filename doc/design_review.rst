@@ -8,7 +8,8 @@ case, its severity, the fix that the plan took or the reason for none, and
 the test or run that covers it. Rows R1 to R13 come from the first review, S1
 to S4 from the second and M1 to M4 from the review of the monitor site. Row B1
 is a fault that the crossing check and flat timing found in the netlist, and
-its fix changed the reset structure. Rows G1 and G2 come from the review of
+its fix changed the reset structure; row B2 is a miss that flat timing found
+on the layout closed at 800 ps. Rows G1 and G2 come from the review of
 the 1.25 GHz grade, and rows F1 to F4 from a reading of release 1.0.
 
 .. list-table::
@@ -219,6 +220,23 @@ the 1.25 GHz grade, and rows F1 to F4 from a reading of release 1.0.
        timing of both modes with no path from ``rst_core_n`` into a tile;
        equivalence with the RTL
 
+   * - B2
+     - Flat timing of the layouts closed at 800 ps (run g4) misses hold at
+       FF on the lane inputs into the spine's lane registers, by 1.6 ps in
+       func and 4.2 ps in shift, where the cluster's own timing reads
+       +14.8 ps. Flattened, the budgets' reference takes in the tiles'
+       registers, which the clock reaches 15 ps earlier at FF and 6 ps
+       earlier at SS.
+     - medium
+     - Open. Each failing register has over 50 ps of setup slack at 800 ps
+       timed flat, so hold delay fits; the repair on global routes sees the
+       lane paths' setup about 12 ps worse and their hold about 10 ps
+       better than the extraction does, and gave back or could not place
+       the extra delay (run g5). A hold ECO on the routed database, judged
+       by flat timing, is the next step.
+     - flat timing at both grades (``make flat-timing``); listed as
+       ``flat-timing-hold``
+
    * - G1
      - The plan scaled every port budget by 0.9 with the period, so the chip
        gave up 48.5 ps on ``lane_in``, 35.5 ps on the memory ports and 89 ps
@@ -344,21 +362,27 @@ Results
        at SS went from +17.0 ps (c10) to +44.3 ps (m1, run c11), +43.3 ps
        in runs c12 and c14, and its worst path is inside a tile;
        equivalence and RTL checks pass
+   * - B2
+     - open: flat hold at FF -1.6 ps (func, both grades) and -4.2 ps (shift)
+       on g4; the two routed attempts of run g5 gained at most 2.3 ps on
+       the flow's extraction, and the miss stays listed
    * - G1
      - confirmed: at 800 ps the release layout missed setup on ``lane_in``
        (-42.0 ps), ``sync_ack`` (-17.2 ps) and the AXI4-Lite inputs
        (-21.7 ps), and also on the bridge's core side (-27.7 ps) and the
        tiles' configuration read data into the bridge (-24.8 ps) (run g1).
        The lane registers now sit at their pins' height and the west fence
-       is 20 um wide (runs g3, g4); results of the 1.25 GHz sign-off are in
-       run g4
+       is 20 um wide (runs g3, g4); the g4 layouts give SIGNOFF PASS under
+       ``xch_cluster_1250`` with its locked budgets (setup +17.1 ps at SS,
+       ``lane_in`` the worst group) and under the other three
+       configurations; flat hold is row B2
    * - G2
      - confirmed in sign, corrected in size: the broadcast paths pass at
        800 ps but keep +22.5 ps, not about 160 ps, because the register's
        clock to output is 94.5 ps, buffers stand behind it and the tile's
        lane select with its hold buffer takes more than 150 ps (run g1)
    * - F1
-     - the g1 excerpts give VDD 8.770 mV (1.25%) at (19.90, 86.40) and VSS
+     - the g1 excerpts gave VDD 8.770 mV (1.25%) at (19.90, 86.40) and VSS
        10.395 mV (1.49%) at (20.33, 123.39), 1.57% and 1.86% at 1.25 times;
        both CI cases fail as they must
    * - F2

@@ -83,14 +83,99 @@ Sign-off of g4
 --------------
 
 The whole sign-off command ran on the g4 layouts under all four
-configurations, the two levels side by side. Both tile runs gave SIGNOFF
-PASS (``xch_tile`` and ``xch_tile_1250``, 27 passed each; setup +120.8 ps at
-1.125 GHz and +31.9 ps at 1.25 GHz, hold +9.35 ps). Both cluster runs passed
-28 checks and failed ``levels`` alone, because they started before the
-tile's runs had ended and found no passing run of the tile on its GDS; their
-power (30.6 and 34.0 mW) therefore leaves out the tiles, and their IR figures
-are not the peak exchange's. Setup read +106.0 ps at 1.125 GHz and +17.1 ps
-at 1.25 GHz, hold +10.5 ps at FF. The cluster runs must be made again after
-the tile's runs, and the hand-off, flat timing and targets on g4 follow from
-them; none of these was run on g4. The scan simulation of g4 and the
-four-state reset simulation passed.
+configurations, the tile's two runs first and the cluster's two after them,
+so that each cluster run read the tile's passing run of its own grade (a
+first pair of cluster runs, started while the tile's ran, failed ``levels``
+alone). All four gave SIGNOFF PASS and wrote ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ``xch_tile``
+     - ``xch_tile_1250``
+     - ``xch_cluster``
+     - ``xch_cluster_1250``
+   * - setup at SS (ps)
+     - +120.8
+     - +31.9
+     - +106.0
+     - +17.1
+   * - hold, worst of SS and FF (ps)
+     - +9.35
+     - +9.35
+     - +10.5 (shift), +13.9 (func)
+     - +10.5 (shift), +13.9 (func)
+   * - power at peak exchange (mW)
+     - 4.29
+     - 4.76
+     - 64.9
+     - 72.1
+   * - static IR drop at peak exchange
+     - 0.19%
+     - 0.21%
+     - VDD 1.30%, VSS 1.38%
+     - VDD 1.44%, VSS 1.53%
+   * - worst slew (ns, limit 0.32)
+     - -
+     - -
+     - 0.287
+     - 0.287
+
+The worst slew is at the input of a broadcast repeater
+(``u_spine.u_lanes.broadcast_repeater_237``), against 0.246 ns on the
+release layout. The cluster's worst IR drop lies at a column buffer beside
+the monitor's keep-out on VDD (245.38, 124.20) and at a clock buffer at the
+west edge on VSS (25.87, 131.49). At 1.25 GHz each tile counts with the
+4.763 mW of its own 1.25 GHz run, since each cluster configuration names
+the tile's report of its grade.
+
+The hand-off of g4 was written with the IR map of the 1.25 GHz runs
+(``make cluster-handoff``), and its excerpts are those of the integration
+notes (``make cluster-excerpts RUN=g4``): every boundary group has positive
+slack at both grades on the netlist and on the Liberty views, the views
+written at the two grades agree within 0.0003 ps, and the monitor lines
+take up to 134.3 ps of their 250 ps. The targets script passed its 17
+items: SLVT 1.09% of the tile, 9.11% of the top level and 2.57% of the
+cluster; static IR drop at 1.25 times peak exchange VDD 1.85% and VSS 1.96%
+at 1.125 GHz, VDD 2.05% and VSS 2.18% at 1.25 GHz, against 3%. The monitor
+site check, the scan simulation and the four-state reset simulation passed.
+
+Flat timing, which reads both levels' sign-off netlists and parasitics,
+met setup at both grades and missed hold at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Session
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - func, 1.125 GHz
+     - +108.4
+     - +28.8
+     - -1.6 (TNS -9.0)
+   * - func, 1.25 GHz
+     - +19.5
+     - +28.8
+     - -1.6 (TNS -9.0)
+   * - shift
+     - +115.3
+     - +19.6
+     - -4.2 (TNS -240.6)
+
+Every miss is a lane input into the spine's lane register that captures it
+(``lane_in[523]`` to ``u_spine.u_lanes.broadcast_q[779]`` is the worst); the
+cluster's own timing of the hand-off reads the lane inputs' hold at FF at
++14.8 ps (boundary table). The port
+budgets count from the mean clock arrival at the port registers. With the
+tiles flattened, that mean takes in the tiles' registers, which the clock
+reaches 15.2 ps before the spine's at FF (254.9 against 270.1 ps) and only
+6.4 ps before at SS (438.5 against 444.9 ps), so the lane inputs' hold
+reads about 15 ps worse flat while their setup barely moves. Flat hold on
+the release layout was +9.4 ps, but the lane registers now stand at their
+pins (run g3), so their input paths are a pin buffer and one or two hold
+buffers. The cause
+and the attempts to close it are in run g5.

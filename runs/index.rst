@@ -231,6 +231,55 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - -
 
+   * - g2
+     - xch_cluster
+     - first build at 800 ps, flow's final timing (record g2 to g4)
+     - +0.6
+     - 0
+     - +7.1
+     - -
+     - -
+     - -
+   * - g3
+     - xch_cluster
+     - lane registers at their pins' height, flow's final timing
+     - +6.4
+     - 0
+     - +8.9
+     - -
+     - -
+     - -
+   * - g4
+     - both levels
+     - west fence 20 um; SIGNOFF PASS under all four configurations, at
+       800 ps: tile / cluster
+     - +31.9 / +17.1
+     - 0 / 0
+     - +9.35 / +10.5
+     - -
+     - 0
+     - 2,312 tile; 2,964 top level
+   * - g4 flat
+     - both levels
+     - flat timing at both grades (1.125 / 1.25 GHz setup); hold missed on
+       lane inputs
+     - +108.4 / +19.5
+     - 0 / 0
+     - -4.2
+     - -
+     - -
+     - -
+   * - g5
+     - xch_cluster
+     - repair on global routes with more lane hold margin, two attempts
+       routed, flow's final timing of the better
+     - +14.6
+     - 0
+     - +13.6
+     - -
+     - 0
+     - -
+
 Records
 -------
 
@@ -258,3 +307,5 @@ Records
    c15_release
    c16_flat_timing_cause
    g1_baseline_800
+   g2_closure_800
+   g5_flat_hold
