@@ -229,11 +229,10 @@ the 1.25 GHz grade, and rows F1 to F4 from a reading of release 1.0.
        earlier at SS.
      - medium
      - Open. Each failing register has over 50 ps of setup slack at 800 ps
-       timed flat, so hold delay fits; the repair on global routes sees the
-       lane paths' setup about 12 ps worse and their hold about 10 ps
-       better than the extraction does, and gave back or could not place
-       the extra delay (run g5). A hold ECO on the routed database, judged
-       by flat timing, is the next step.
+       timed flat, so hold delay should fit; the repair on global routes
+       took its hold fixes back for setup, and a hold ECO on the routed
+       database stopped at the flow's setup margin after 2.8 ps (run g5).
+       Why that setup went for so little hold is the next step.
      - flat timing at both grades (``make flat-timing``); listed as
        ``flat-timing-hold``
 
@@ -364,7 +363,7 @@ Results
        equivalence and RTL checks pass
    * - B2
      - open: flat hold at FF -1.6 ps (func, both grades) and -4.2 ps (shift)
-       on g4; the two routed attempts of run g5 gained at most 2.3 ps on
+       on g4; the three routed attempts of run g5 gained at most 2.8 ps on
        the flow's extraction, and the miss stays listed
    * - G1
      - confirmed: at 800 ps the release layout missed setup on ``lane_in``

@@ -4,8 +4,9 @@ Flat hold on the lane inputs (g5)
 Flat timing of the g4 layouts missed hold at FF on lane inputs into the
 spine's lane registers, by 1.6 ps in func at both grades and by 4.2 ps in
 shift (run g4, under Sign-off of g4 in the record of g2 to g4). This run
-reads the paths and tries the repair on global routes twice. Neither
-attempt closed the miss, and the g4 layouts stay those of main.
+reads the paths, tries the repair on global routes three times and a hold
+ECO on the routed database once. No attempt closed the miss, and the g4
+layouts stay those of main.
 
 The paths
 ---------
@@ -69,8 +70,9 @@ sign-off at 1.25 GHz).
 Attempts
 --------
 
-Each attempt rebuilt the cluster from the g4 database after the shift
-stage, through detailed routing and the final stage, with the tile of g4;
+Attempts a to c rebuilt the cluster from the g4 database after the shift
+stage, through detailed routing and the final stage, and d from g4's routed
+database, with the tile of g4;
 flat hold was read at FF on the flow's own extraction of the cluster, which
 read g4's worst func hold at -0.3 ps where sign-off's reads -1.6 ps.
 
@@ -100,17 +102,31 @@ read g4's worst func hold at -0.3 ps where sign-off's reads -1.6 ps.
        ``broadcast_q[426]``
      - stopped before routing
      - -
+   * - d: g4 through detailed routing, then a hold ECO on the routed
+       database: extraction, lane inputs 25 ps below the budget, hold
+       repair with 5 ps margin and 10 ps setup margin, the changed nets
+       routed again
+     - 285 hold buffers; lane hold in the cluster's own timing from
+       +15.7 to +18.7 ps, then setup at the 10 ps margin
+       (``broadcast_q[532]``)
+     - +13.7 / +14.2
+     - +2.5 / -0.2
 
 In a and b the repair added hold buffers, found that they cost setup slack
 that setup repair could not win back on global routes, and took them back,
 so the lane inputs gained at most 2.3 ps. In c it kept them and broke setup
 on global routes, on lane registers that sign-off gives over 50 ps of
-setup slack. The repair on global routes cannot judge this window, which
-is wide after extraction. The next attempt is a hold ECO on the routed
-database, as a scripted stage after detailed routing: it times the routed
-cluster on its extraction with the flat reference and puts hold delay on
-each lane register whose flat hold is under its margin, with the setup
-slack read on the same extraction, then routes the changed nets.
+setup slack. In d, on the routed extraction, the ECO stopped when the lane
+registers' setup reached its 10 ps margin in the flow's own timing at
+1.25 GHz, on ``broadcast_q[532]``, which the flat timing of g4 gives +58.1 ps
+of setup at SS and -2.2 ps of hold in shift. Why so much setup slack went
+for about 3 ps of hold is not known yet: the buffers that the repair chose,
+which are 2.5 times slower at SS than at FF, or the flow's timing of these
+paths against sign-off's (on the worst lane setup path the flow read
++12.95 ps after extraction where sign-off reads +17.1 ps). That is the next
+thing to find, and the ECO of d is the candidate for the scripted stage
+that closes the miss. None of the attempts is kept: the layouts of main
+are g4's.
 
 The item stays in ``tb/pending`` as ``flat-timing-hold``, and release 1.1
 is not made until flat timing passes.

@@ -271,11 +271,11 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
    * - g5
      - xch_cluster
-     - repair on global routes with more lane hold margin, two attempts
-       routed, flow's final timing of the better
-     - +14.6
+     - more lane hold margin in the repair on global routes, then a hold
+       ECO on the routed database; flow's final timing of the ECO
+     - +13.7
      - 0
-     - +13.6
+     - +14.2
      - -
      - 0
      - -
