@@ -119,13 +119,14 @@ on global routes, on lane registers that sign-off gives over 50 ps of
 setup slack. In d, on the routed extraction, the ECO stopped when the lane
 registers' setup reached its 10 ps margin in the flow's own timing at
 1.25 GHz, on ``broadcast_q[532]``, which the flat timing of g4 gives +58.1 ps
-of setup at SS and -2.2 ps of hold in shift. Why so much setup slack went
-for about 3 ps of hold is not known yet: the buffers that the repair chose,
-which are 2.5 times slower at SS than at FF, or the flow's timing of these
-paths against sign-off's (on the worst lane setup path the flow read
-+12.95 ps after extraction where sign-off reads +17.1 ps). That is the next
-thing to find, and the ECO of d is the candidate for the scripted stage
-that closes the miss. None of the attempts is kept: the layouts of main
+of setup at SS and -2.2 ps of hold in shift. The flow's timing of that
+register on g4's routed extraction agrees with sign-off: +50.5 ps of setup
+at SS at 1.25 GHz and +19.4 ps of hold at FF, through its pin buffer and
+one ``HB4xp67`` (105.8 ps at SS, 42.6 ps at FF). The repair then spent
+40 ps of its setup slack, so the limit is the delay cells that the repair
+chose and where it put them, not the timing. The next attempt sizes the
+hold delay of each lane register to its flat deficit, with cells whose
+delay at SS is known, in the same scripted stage on the routed database. None of the attempts is kept: the layouts of main
 are g4's.
 
 The item stays in ``tb/pending`` as ``flat-timing-hold``, and release 1.1
