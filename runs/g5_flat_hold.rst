@@ -122,11 +122,17 @@ registers' setup reached its 10 ps margin in the flow's own timing at
 of setup at SS and -2.2 ps of hold in shift. The flow's timing of that
 register on g4's routed extraction agrees with sign-off: +50.5 ps of setup
 at SS at 1.25 GHz and +19.4 ps of hold at FF, through its pin buffer and
-one ``HB4xp67`` (105.8 ps at SS, 42.6 ps at FF). The repair then spent
-40 ps of its setup slack, so the limit is the delay cells that the repair
-chose and where it put them, not the timing. The next attempt sizes the
-hold delay of each lane register to its flat deficit, with cells whose
-delay at SS is known, in the same scripted stage on the routed database. None of the attempts is kept: the layouts of main
+one ``HB4xp67`` (105.8 ps at SS, 42.6 ps at FF). The ECO put a ``BUFx4``
+ahead of the hold buffer: +16.4 ps of hold at FF (to +35.8 ps, past the
+30 ps that it aimed at) for 40.5 ps of setup at SS (to +10.0 ps). Each
+step of delay costs about 2.4 times its hold at FF in setup at SS, and the
+smallest step it took, about 17 ps at FF, is more than some registers need
+and more than the setup margin of others can pay: the registers it left
+short, such as ``broadcast_q[363]`` at +18.7 ps, presumably had no step
+that fitted. So the limit is the size of the steps, not the timing. The
+next attempt sizes the hold delay of each lane register to its flat
+deficit, with finer steps (resizing the hold buffer already on the path),
+in the same scripted stage on the routed database. None of the attempts is kept: the layouts of main
 are g4's.
 
 The item stays in ``tb/pending`` as ``flat-timing-hold``, and release 1.1
