@@ -126,13 +126,17 @@ one ``HB4xp67`` (105.8 ps at SS, 42.6 ps at FF). The ECO put a ``BUFx4``
 ahead of the hold buffer: +16.4 ps of hold at FF (to +35.8 ps, past the
 30 ps that it aimed at) for 40.5 ps of setup at SS (to +10.0 ps). Each
 step of delay costs about 2.4 times its hold at FF in setup at SS, and the
-smallest step it took, about 17 ps at FF, is more than some registers need
-and more than the setup margin of others can pay: the registers it left
-short, such as ``broadcast_q[363]`` at +18.7 ps, presumably had no step
-that fitted. So the limit is the size of the steps, not the timing. The
-next attempt sizes the hold delay of each lane register to its flat
-deficit, with finer steps (resizing the hold buffer already on the path),
-in the same scripted stage on the routed database. None of the attempts is kept: the layouts of main
+smallest step it takes is more than some registers can pay for. On
+``broadcast_q[363]``, which it left short, the same repair in a session of
+its own read +44.7 ps of setup at SS and needed 11.3 ps more hold at FF;
+the smallest buffer it inserts (``BUFx2``, about 17 ps at FF and 42 ps at
+SS) would have left 2.7 ps of setup, under the 10 ps margin, so it added
+none, and barring the larger buffers changed nothing. Closing the miss
+with the kit's buffers thus trades setup margin at 1.25 GHz for hold
+margin on such registers, down to a few ps. The next attempt needs finer
+steps of delay (a weaker pin buffer, or wire on the path), or a decision
+on how much setup margin at 1.25 GHz the lane registers may give for
+hold, made in the same scripted stage on the routed database. None of the attempts is kept: the layouts of main
 are g4's.
 
 The item stays in ``tb/pending`` as ``flat-timing-hold``, and release 1.1
