@@ -231,10 +231,10 @@ the 1.25 GHz grade, and rows F1 to F4 from a reading of release 1.0.
      - Open. Each failing register has over 50 ps of setup slack at 800 ps
        timed flat, so hold delay should fit; the repair on global routes
        took its hold fixes back for setup, and a hold ECO on the routed
-       database stopped at the flow's setup margin after 2.8 ps, having
-       spent 40 ps of one register's setup while the worst lane hold rose
-       3 ps (run g5).
-       The next step sizes each register's hold delay to its deficit.
+       database gained 2.8 ps: its smallest buffer costs about 42 ps of
+       setup at SS for 17 ps of hold at FF, more than some registers'
+       setup margin pays (run g5). Finer steps of delay, or a decision on
+       the setup margin that lane registers may give, come next.
      - flat timing at both grades (``make flat-timing``); listed as
        ``flat-timing-hold``
 
