@@ -5,12 +5,13 @@ ifeq ($(BLOCK),xch_cluster)
 cluster_stage_inputs := $(stage_inputs) flow/xch_cluster/nets.tcl flow/common/reports.tcl \
                         $(TILE_BUILD)/views/xch_tile.lef $(foreach corner,SS FF,$(TILE_BUILD)/views/xch_tile_$(corner).lib)
 
-.PHONY: route ir cts shift detail-route final gds picture timing-layout
+.PHONY: route ir cts shift detail-route eco final gds picture timing-layout
 route: $(BUILD)/5_route.odb
 ir: $(BUILD)/ir.log
 cts: $(BUILD)/6_cts.odb
 shift: $(BUILD)/6_shift.odb
 detail-route: $(BUILD)/7_route.odb
+eco: $(BUILD)/8_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/cluster.png
@@ -32,7 +33,10 @@ $(BUILD)/6_shift.odb: $(BUILD)/6_cts.odb flow/xch_cluster/shift.tcl constraints/
 $(BUILD)/7_route.odb: $(BUILD)/6_shift.odb flow/xch_cluster/detail_route.tcl $(cluster_stage_inputs)
 	$(call lay_out_with_net_layers,detail_route)
 
-$(BUILD)/final.odb: $(BUILD)/7_route.odb flow/xch_cluster/finish.tcl $(cluster_stage_inputs)
+$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/xch_cluster/eco.tcl flow/xch_cluster/lane_hold.tcl $(cluster_stage_inputs)
+	$(call lay_out,eco)
+
+$(BUILD)/final.odb: $(BUILD)/8_eco.odb flow/xch_cluster/finish.tcl $(cluster_stage_inputs)
 	$(call lay_out,finish)
 
 $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_BUILD)/views/xch_tile.lef

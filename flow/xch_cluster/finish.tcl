@@ -1,7 +1,7 @@
 set corners {SS TT FF}
 source flow/xch_cluster/setup.tcl
 source flow/common/reports.tcl
-open_stage 7_route
+open_stage 8_eco
 
 # fill
 # each flavour has its own fillers, which match the implant of the cells beside them

@@ -1,0 +1,203 @@
+# hold ECO on the lane input paths: the procedures of the ECO stage
+#
+# Each lane input and sync_ack reaches its spine register through the input
+# buffer, which stays as placed, and one to four delay cells that the hold
+# repair chose (HB1xp67 to HB4xp67, BUFx2). The ECO gives each register that
+# is short of the hold target the least added delay that reaches it: first it
+# tries every cell of the ladder below in place of each delay cell on the
+# path, then, where that is not enough, one more delay cell before the
+# register, chosen with the cell ahead of it. Between the flavours and sizes
+# the ladder's steps are 2 to 10 ps at FF, finer than one inserted buffer. A
+# choice must leave every register behind the changed cell at or above the
+# setup floor at SS, or at its setup before the ECO where that was lower.
+# Where no choice reaches the target, the one with the most hold within the
+# floor stands; one that gains no hold is not made.
+
+set lane_delay_cells {}
+foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2} {
+  foreach flavor {L R} {
+    lappend lane_delay_cells ${size}_ASAP7_75t_$flavor
+  }
+}
+
+# worst hold and setup slack over the given register inputs, every corner
+proc lane_slacks {endpoints} {
+  set hold 1e9
+  set setup 1e9
+  foreach pin $endpoints {
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  return [list $hold $setup]
+}
+
+# register inputs behind an instance's output
+proc lane_endpoints {inst} {
+  set endpoints {}
+  foreach pin [get_fanout -from [get_pins -of_objects $inst -filter "direction == output"] -endpoints_only] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]
+        && ![get_property $pin is_register_clock]} {
+      lappend endpoints $pin
+    }
+  }
+  return $endpoints
+}
+
+# delay cells on the hold path into a register input that the ECO may change
+proc lane_path_cells {endpoint} {
+  set cells {}
+  set path [find_timing_paths -to $endpoint -path_delay min -scenes FF]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set inst [get_cells -of_objects $pin]
+    if {[lsearch -exact $::lane_delay_cells [get_property $inst ref_name]] < 0} continue
+    if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} continue
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# the best cell of the ladder for one instance, by the rule above: of the
+# cells that keep setup at or above the floor, the one with the most setup
+# among those that reach the target, else the one with the most hold; the
+# instance is left with it (or as it was, if no cell keeps the floor), and
+# its hold and setup are returned with whether it kept the floor
+proc lane_choose {inst endpoints hold_target floor} {
+  set original [get_property $inst ref_name]
+  set best ""
+  foreach cell [concat [list $original] $::lane_delay_cells] {
+    if {$cell ne [get_property $inst ref_name]} {
+      replace_cell $inst $cell
+    }
+    lassign [lane_slacks $endpoints] hold setup
+    if {$setup < $floor} continue
+    if {$best eq ""} {
+      set better 1
+    } elseif {$best_hold >= $hold_target} {
+      set better [expr {$hold >= $hold_target && $setup > $best_setup}]
+    } else {
+      set better [expr {$hold > $best_hold + 0.05 || ($hold >= $hold_target && $setup > $best_setup)}]
+    }
+    if {$better} {
+      set best $cell
+      set best_hold $hold
+      set best_setup $setup
+    }
+  }
+  if {$best eq ""} {
+    replace_cell $inst $original
+    lassign [lane_slacks $endpoints] hold setup
+    return [list $hold $setup 0]
+  }
+  replace_cell $inst $best
+  return [list $best_hold $best_setup 1]
+}
+
+# the ECO over every register input behind the given ports; returns the
+# names of the instances that it changed or added
+proc lane_hold_eco {ports hold_target setup_floor} {
+  set changed {}
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set endpoints {}
+  foreach path [find_timing_paths -from $ports -path_delay min -scenes FF -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[get_property $path slack] < $hold_target} {
+      lappend endpoints [get_property $path endpoint]
+    }
+  }
+  puts "lane hold ECO: [llength $endpoints] register inputs under $hold_target ps"
+  set swapped 0
+  set inserted 0
+  set short 0
+  foreach endpoint $endpoints {
+    lassign [lane_slacks [list $endpoint]] hold setup
+    if {$hold >= $hold_target} continue
+    # the delay cells already on the path, the last first
+    foreach inst [lreverse [lane_path_cells $endpoint]] {
+      set original [get_property $inst ref_name]
+      set endpoints_behind [lane_endpoints $inst]
+      set floor [expr {min($setup_floor, [lindex [lane_slacks $endpoints_behind] 1])}]
+      lassign [lane_choose $inst $endpoints_behind $hold_target $floor] hold setup
+      if {[get_property $inst ref_name] ne $original} {
+        lappend changed [get_full_name $inst]
+        incr swapped
+      }
+      if {$hold >= $hold_target} break
+    }
+    if {$hold >= $hold_target} continue
+    # one more delay cell before the register, chosen with the cell ahead
+    lassign [lane_slacks [list $endpoint]] hold0 setup0
+    set floor [expr {min($setup_floor, $setup0)}]
+    set ahead [lindex [lane_path_cells $endpoint] end]
+    if {$ahead ne "" && [llength [lane_endpoints $ahead]] != 1} {
+      # a cell ahead that other registers share keeps its cell
+      set ahead ""
+    }
+    set before [expr {$ahead eq "" ? "" : [get_property $ahead ref_name]}]
+    set pin [$block findITerm [get_full_name $endpoint]]
+    lassign [$pin getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell [lindex $::lane_delay_cells 0] -load_pins [list $endpoint] \
+                  -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+                  -buffer_name lane_hold -net_name lane_hold]
+    set buffer [get_cells [get_full_name $buffer]]
+    # every pair of the cell ahead and the added cell, by the rule of
+    # lane_choose
+    set best ""
+    foreach cell_ahead [expr {$ahead eq "" ? [list ""] : [concat [list $before] $::lane_delay_cells]}] {
+      if {$cell_ahead ne "" && $cell_ahead ne [get_property $ahead ref_name]} {
+        replace_cell $ahead $cell_ahead
+      }
+      foreach cell $::lane_delay_cells {
+        replace_cell $buffer $cell
+        lassign [lane_slacks [list $endpoint]] hold setup
+        if {$setup < $floor} continue
+        if {$best eq ""} {
+          set better 1
+        } elseif {$best_hold >= $hold_target} {
+          set better [expr {$hold >= $hold_target && $setup > $best_setup}]
+        } else {
+          set better [expr {$hold > $best_hold + 0.05 || ($hold >= $hold_target && $setup > $best_setup)}]
+        }
+        if {$better} {
+          set best [list $cell_ahead $cell]
+          set best_hold $hold
+          set best_setup $setup
+        }
+      }
+    }
+    set kept [expr {$best ne ""}]
+    if {$kept} {
+      lassign $best cell_ahead cell
+      if {$cell_ahead ne ""} {
+        replace_cell $ahead $cell_ahead
+      }
+      replace_cell $buffer $cell
+      lassign [lane_slacks [list $endpoint]] hold setup
+    }
+    if {$kept && $hold > $hold0 + 0.05} {
+      lappend changed [get_full_name $buffer]
+      if {$ahead ne "" && [get_property $ahead ref_name] ne $before} {
+        lappend changed [get_full_name $ahead]
+      }
+      incr inserted
+    } else {
+      # no gain: the inserted cell goes again, and the cell ahead as it was
+      if {$ahead ne ""} {
+        replace_cell $ahead $before
+      }
+      set name [get_full_name $buffer]
+      if {[llength [get_cells -quiet $name]] != 1} {
+        error "lane hold ECO: inserted cell $name not found"
+      }
+      remove_buffers $name
+      lassign [lane_slacks [list $endpoint]] hold setup
+    }
+    if {$hold < $hold_target} {
+      incr short
+    }
+  }
+  puts "lane hold ECO: $swapped cells changed, $inserted cells added, $short register inputs left under the target"
+  return [lsort -unique $changed]
+}
