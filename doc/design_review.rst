@@ -228,15 +228,15 @@ the 1.25 GHz grade, and rows F1 to F4 from a reading of release 1.0.
        registers, which the clock reaches 15 ps earlier at FF and 6 ps
        earlier at SS.
      - medium
-     - Open. Each failing register has over 50 ps of setup slack at 800 ps
-       timed flat, so hold delay should fit; the repair on global routes
-       took its hold fixes back for setup, and a hold ECO on the routed
-       database gained 2.8 ps: its smallest buffer costs about 42 ps of
-       setup at SS for 17 ps of hold at FF, more than some registers'
-       setup margin pays (run g5). Finer steps of delay, or a decision on
-       the setup margin that lane registers may give, come next.
-     - flat timing at both grades (``make flat-timing``); listed as
-       ``flat-timing-hold``
+     - A scripted hold ECO stage on the routed database (``8_eco``) gives
+       each lane register the least delay that reaches 5 ps of hold with
+       the lane inputs timed 25 ps early, choosing from a ladder of delay
+       cells in two flavours and four sizes, whose steps are finer than one
+       buffer, and takes no lane register's setup at SS at 1.25 GHz below
+       16 ps or below where it was (run g6). The repair on global routes
+       and a buffer-only ECO had gained at most 2.8 ps (run g5).
+     - flat timing at both grades (``make flat-timing``), in ``make
+       signoff``
 
    * - G1
      - The plan scaled every port budget by 0.9 with the period, so the chip
@@ -364,19 +364,22 @@ Results
        in runs c12 and c14, and its worst path is inside a tile;
        equivalence and RTL checks pass
    * - B2
-     - open: flat hold at FF -1.6 ps (func, both grades) and -4.2 ps (shift)
-       on g4; the three routed attempts of run g5 gained at most 2.8 ps on
-       the flow's extraction, and the miss stays listed
+     - fixed: flat hold at FF went from -1.6 ps (func) and -4.2 ps (shift)
+       on g4 to +9.0 ps (func) and +6.3 ps (shift) on g6, for lane setup at
+       SS at 1.25 GHz of +15.5 ps in the cluster's sign-off (was +17.1 ps)
+       and +17.5 ps flat (was +19.5 ps); both cluster grades give SIGNOFF
+       PASS on g6
    * - G1
      - confirmed: at 800 ps the release layout missed setup on ``lane_in``
        (-42.0 ps), ``sync_ack`` (-17.2 ps) and the AXI4-Lite inputs
        (-21.7 ps), and also on the bridge's core side (-27.7 ps) and the
        tiles' configuration read data into the bridge (-24.8 ps) (run g1).
        The lane registers now sit at their pins' height and the west fence
-       is 20 um wide (runs g3, g4); the g4 layouts give SIGNOFF PASS under
-       ``xch_cluster_1250`` with its locked budgets (setup +17.1 ps at SS,
-       ``lane_in`` the worst group) and under the other three
-       configurations; flat hold is row B2
+       is 20 um wide (runs g3, g4); with the lane hold ECO of run g6 the
+       layouts give SIGNOFF PASS under ``xch_cluster_1250`` with its locked
+       budgets (setup +15.5 ps at SS, ``lane_in`` the worst group) and
+       under the other three configurations, and flat timing passes at
+       both grades (row B2)
    * - G2
      - confirmed in sign, corrected in size: the broadcast paths pass at
        800 ps but keep +22.5 ps, not about 160 ps, because the register's

@@ -178,4 +178,4 @@ reads about 15 ps worse flat while their setup barely moves. Flat hold on
 the release layout was +9.4 ps, but the lane registers now stand at their
 pins (run g3), so their input paths are a pin buffer and one or two hold
 buffers. The cause
-and the attempts to close it are in run g5.
+and the attempts to close it are in run g5, and its closure in run g6.

@@ -141,3 +141,6 @@ are g4's.
 
 The item stays in ``tb/pending`` as ``flat-timing-hold``, and release 1.1
 is not made until flat timing passes.
+
+Run g6 closes the miss with finer steps of delay in a scripted ECO stage on
+the routed database.

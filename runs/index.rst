@@ -279,6 +279,25 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - 0
      - -
+   * - g6
+     - xch_cluster
+     - hold ECO stage on the lane inputs with a ladder of delay cells;
+       SIGNOFF PASS under both grades at 800 ps
+     - +15.5
+     - 0
+     - +13.9
+     - -
+     - 0
+     - 3,008 top level
+   * - g6 flat
+     - both levels
+     - flat timing at both grades (1.125 / 1.25 GHz setup), passed
+     - +106.4 / +17.5
+     - 0 / 0
+     - +6.3
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -309,3 +328,4 @@ Records
    g1_baseline_800
    g2_closure_800
    g5_flat_hold
+   g6_lane_hold_eco
