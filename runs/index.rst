@@ -298,6 +298,16 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - -
      - -
+   * - g7
+     - both levels
+     - release 1.1 from a clean checkout of 8374f6d: ``RELEASE=1 make
+       signoff``, 15 of 15 steps passed; tile / cluster at 1.25 GHz
+     - +31.9 / +15.5
+     - 0 / 0
+     - +9.35 / +13.9
+     - -
+     - 0
+     - 2,312 tile; 3,008 top level
 
 Records
 -------
@@ -329,3 +339,4 @@ Records
    g2_closure_800
    g5_flat_hold
    g6_lane_hold_eco
+   g7_release
