@@ -14,15 +14,21 @@ if {[info exists XCH_GRADE]} {
 switch -- $grade {
   1125 {
     set core_period 888.88
-    array set budget {lane_in 400 lane_out 300 memory 355 cfg 400 sync 400 rst_n 400 scan 400}
   }
   1250 {
     set core_period 800
-    array set budget {lane_in 400 lane_out 300 memory 355 cfg 400 sync 400 rst_n 400 scan 400}
   }
   default {
     error "unknown speed grade $grade: 1125 or 1250"
   }
+}
+
+# port budgets
+# the spine's measured share of each pin group with 15 ps of margin, the
+# same in ps at both grades
+array set budget {
+  lane_in 460 lane_out 300 memory_in 480 memory_out 480 cfg_in 515 cfg_out 530
+  sync_go 400 sync_rdy 400 rst_n 420 scan_in 525 scan_out 445
 }
 
 # clk_core
@@ -54,22 +60,22 @@ set_output_delay {*}$core -max $budget(lane_out) [get_ports lane_out*]
 set_output_delay {*}$core -min 0 [get_ports lane_out*]
 
 # memory ports
-set_input_delay {*}$core -max $budget(memory) [get_ports mem_rd_data*]
+set_input_delay {*}$core -max $budget(memory_in) [get_ports mem_rd_data*]
 set_input_delay {*}$core -min 0 [get_ports mem_rd_data*]
 set memory_outputs [get_ports {mem_rd_en mem_rd_addr* mem_wr0_* mem_wr1_*}]
-set_output_delay {*}$core -max $budget(memory) $memory_outputs
+set_output_delay {*}$core -max $budget(memory_out) $memory_outputs
 set_output_delay {*}$core -min 0 $memory_outputs
 
 # configuration bus
-set_input_delay {*}$core -max $budget(cfg) [get_ports {cfg_sel cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$core -max $budget(cfg_in) [get_ports {cfg_sel cfg_we cfg_addr* cfg_wdata*}]
 set_input_delay {*}$core -min 0 [get_ports {cfg_sel cfg_we cfg_addr* cfg_wdata*}]
-set_output_delay {*}$core -max $budget(cfg) [get_ports {cfg_ack cfg_err cfg_rdata*}]
+set_output_delay {*}$core -max $budget(cfg_out) [get_ports {cfg_ack cfg_err cfg_rdata*}]
 set_output_delay {*}$core -min 0 [get_ports {cfg_ack cfg_err cfg_rdata*}]
 
 # sync
-set_input_delay {*}$core -max $budget(sync) [get_ports sync_go]
+set_input_delay {*}$core -max $budget(sync_go) [get_ports sync_go]
 set_input_delay {*}$core -min 0 [get_ports sync_go]
-set_output_delay {*}$core -max $budget(sync) [get_ports sync_rdy]
+set_output_delay {*}$core -max $budget(sync_rdy) [get_ports sync_rdy]
 set_output_delay {*}$core -min 0 [get_ports sync_rdy]
 
 # reset
@@ -81,7 +87,7 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 # scan ports
 # with scan_en at 0 the chains carry no data, but their end registers still
 # meet these ports, so they keep the budget of the other registered spine ports.
-set_input_delay {*}$core -max $budget(scan) [get_ports scan_in*]
+set_input_delay {*}$core -max $budget(scan_in) [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max $budget(scan) [get_ports scan_out*]
+set_output_delay {*}$core -max $budget(scan_out) [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -28,18 +28,24 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 # functional ports
 # in shift the spine's registers on the other side of these ports run on
 # scan_clk too, so the functional budgets apply against it.
-set_input_delay {*}$scan -max 400 [get_ports lane_in*]
+set_input_delay {*}$scan -max 460 [get_ports lane_in*]
 set_input_delay {*}$scan -min 0 [get_ports lane_in*]
 set_output_delay {*}$scan -max 300 [get_ports lane_out*]
 set_output_delay {*}$scan -min 0 [get_ports lane_out*]
 
-set_input_delay {*}$scan -max 355 [get_ports mem_rd_data*]
+set_input_delay {*}$scan -max 480 [get_ports mem_rd_data*]
 set_input_delay {*}$scan -min 0 [get_ports mem_rd_data*]
 set memory_outputs [get_ports {mem_rd_en mem_rd_addr* mem_wr0_* mem_wr1_*}]
-set_output_delay {*}$scan -max 355 $memory_outputs
+set_output_delay {*}$scan -max 480 $memory_outputs
 set_output_delay {*}$scan -min 0 $memory_outputs
 
-set_input_delay {*}$scan -max 400 [get_ports {cfg_sel cfg_we cfg_addr* cfg_wdata* sync_go rst_n}]
-set_input_delay {*}$scan -min 0 [get_ports {cfg_sel cfg_we cfg_addr* cfg_wdata* sync_go rst_n}]
-set_output_delay {*}$scan -max 400 [get_ports {cfg_ack cfg_err cfg_rdata* sync_rdy}]
-set_output_delay {*}$scan -min 0 [get_ports {cfg_ack cfg_err cfg_rdata* sync_rdy}]
+set_input_delay {*}$scan -max 515 [get_ports {cfg_sel cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$scan -min 0 [get_ports {cfg_sel cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$scan -max 400 [get_ports sync_go]
+set_input_delay {*}$scan -min 0 [get_ports sync_go]
+set_input_delay {*}$scan -max 420 [get_ports rst_n]
+set_input_delay {*}$scan -min 0 [get_ports rst_n]
+set_output_delay {*}$scan -max 530 [get_ports {cfg_ack cfg_err cfg_rdata*}]
+set_output_delay {*}$scan -min 0 [get_ports {cfg_ack cfg_err cfg_rdata*}]
+set_output_delay {*}$scan -max 400 [get_ports sync_rdy]
+set_output_delay {*}$scan -min 0 [get_ports sync_rdy]

@@ -17,13 +17,13 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.525]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
 load_ff = 3
 
 [[timing.port]]

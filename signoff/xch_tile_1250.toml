@@ -11,12 +11,12 @@ vars = { XCH_GRADE = "1250" }
 name = "shift"
 sdc = ["constraints/xch_tile.shift.sdc"]
 
-# tile budgets at this grade, derived from the spine's delays beside each
-# tile (specification, "Timing budgets"); in shift the same budgets count
+# tile budgets, the spine's measured share of each pin group with margin
+# (specification, "Timing budgets"); in shift the same budgets count
 # against scan_clk
 [[timing.port]]
 name = "lane_in*"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.460]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
@@ -26,15 +26,15 @@ load_ff = 3
 
 [[timing.port]]
 name = "mem*"
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.530]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
 
@@ -47,7 +47,7 @@ load_ff = 3
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.420]
 driver = "BUFx4_ASAP7_75t_L"
 
 # peak exchange at this grade's clock

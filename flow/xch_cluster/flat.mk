@@ -81,3 +81,25 @@ flat-timing: $(flat_both)
 	$(call flat_verdict,1125,$(flat_1125)) || status=1; \
 	$(call flat_verdict,1250,$(flat_1250)) || status=1; \
 	exit $$status
+
+# spine's share of each tile pin group at SS, on the flow's extraction and on
+# the sign-off's, from which the tile's port budgets are derived
+budget_build := build/tile_budgets
+
+$(budget_build)/flow.txt: $(CLUSTER_BUILD)/final.v $(CLUSTER_BUILD)/final.spef $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef \
+                          flow/xch_cluster/tile_budgets.tcl constraints/xch_cluster.func.sdc
+	mkdir -p $(@D)
+	BUDGET_CORNER=SS BUDGET_SUMMARY=$@ CLUSTER_NETLIST=$(word 1,$^) CLUSTER_PARASITICS=$(word 2,$^) \
+	  TILE_NETLIST=$(word 3,$^) TILE_PARASITICS=$(word 4,$^) \
+	  $(STA) -no_splash -threads 4 -exit flow/xch_cluster/tile_budgets.tcl > $(@:.txt=.log) 2>&1 || { tail -30 $(@:.txt=.log); exit 1; }
+
+$(budget_build)/signoff.txt: $(call flat_signoff_files,SS) flow/xch_cluster/tile_budgets.tcl constraints/xch_cluster.func.sdc
+	mkdir -p $(@D)
+	$(check_layouts)
+	BUDGET_CORNER=SS BUDGET_SUMMARY=$@ CLUSTER_NETLIST=$(word 1,$^) CLUSTER_PARASITICS=$(word 2,$^) \
+	  TILE_NETLIST=$(word 3,$^) TILE_PARASITICS=$(word 4,$^) \
+	  $(STA) -no_splash -threads 4 -exit flow/xch_cluster/tile_budgets.tcl > $(@:.txt=.log) 2>&1 || { tail -30 $(@:.txt=.log); exit 1; }
+
+.PHONY: tile-budgets
+tile-budgets: $(budget_build)/flow.txt $(budget_build)/signoff.txt
+	paste $^
