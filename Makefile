@@ -130,6 +130,7 @@ include tools/equiv.mk
 include flow/xch_cluster/cluster.mk
 include checks/scan.mk
 include checks/targets.mk
+include checks/power.mk
 include tools/four_state.mk
 include flow/xch_cluster/flat.mk
 include flow/xch_cluster/handoff.mk
