@@ -308,6 +308,16 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - 0
      - 2,312 tile; 3,008 top level
+   * - p1
+     - both levels
+     - power split by group of g7's sign-off outputs at both grades, with
+       the recovery levers' reach; no layout or timing run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -340,3 +350,4 @@ Records
    g5_flat_hold
    g6_lane_hold_eco
    g7_release
+   p1_power_analysis
