@@ -63,6 +63,7 @@ module xch_tile
   ) u_cfg (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .cfg_sel      (cfg_sel),
     .cfg_we       (cfg_we),
     .cfg_addr     (cfg_addr),
@@ -119,12 +120,14 @@ module xch_tile
   logic [1:0]      rx_start;
   logic [1:0][2:0] rx_desc;
   logic            phase_end;
+  logic            controls_enable;
 
   xt_seq #(
     .SCHED_DEPTH (SCHED_DEPTH)
   ) u_seq (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .sync_go      (sync_go),
     .sync_rdy     (sync_rdy),
     .arm_we       (arm_we),
@@ -142,7 +145,8 @@ module xch_tile
     .rx_land      (rx_land),
     .rx_start     (rx_start),
     .rx_desc      (rx_desc),
-    .phase_end    (phase_end)
+    .phase_end    (phase_end),
+    .controls_enable (controls_enable)
   );
 
   // address generators
@@ -176,6 +180,7 @@ module xch_tile
   xt_send u_send (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .send_en      (send_en),
     .send_addr    (send_addr),
     .send_half    (send_half),
@@ -202,9 +207,11 @@ module xch_tile
     xt_recv u_recv (
       .clk        (clk_core),
       .rst_n      (rst_n),
+      .scan_en     (scan_en),
       .lane_in    (lane_in),
       .select_en  (rx_select_en[k]),
       .lane       (rx_lane[k]),
+      .select_load (controls_enable),
       .land       (rx_land[k]),
       .restart    (rx_start[k]),
       .phase_end  (phase_end),

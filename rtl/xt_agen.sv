@@ -57,13 +57,27 @@ module xt_agen
   always_ff @(posedge clk)
     if (!rst_n) begin
       send_addr_q <= '0;
-      send_stride_q <= '0;
       send_half_q <= 1'b0;
     end else if (send_en) begin
       send_addr_q <= send_half ? send_addr + send_stride : send_addr;
-      send_stride_q <= send_stride;
       send_half_q <= !send_half;
     end
+
+  // the stride changes only when a stream starts
+  logic send_stride_clk;
+
+  xch_clock_gate u_send_stride_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (send_en && send_start)),
+    .test_enable (scan_en),
+    .gated_clk   (send_stride_clk)
+  );
+
+  always_ff @(posedge send_stride_clk)
+    if (!rst_n)
+      send_stride_q <= '0;
+    else if (send_en)
+      send_stride_q <= send_stride;
 
   // receive streams
   // a restart lands the first word of a pair, so load and step never meet
@@ -75,15 +89,27 @@ module xt_agen
     assign rx_source = descriptors[rx_desc[k]][2*ADDR_BITS-1:0];
 
     always_ff @(posedge clk)
-      if (!rst_n) begin
+      if (!rst_n)
         rx_addr[k] <= '0;
-        rx_stride <= '0;
-      end else if (rx_load[k]) begin
+      else if (rx_load[k])
         rx_addr[k] <= rx_source[ADDR_BITS-1:0];
-        rx_stride <= rx_source[2*ADDR_BITS-1:ADDR_BITS];
-      end else if (rx_step[k]) begin
+      else if (rx_step[k])
         rx_addr[k] <= rx_addr[k] + rx_stride;
-      end
+
+    logic rx_stride_clk;
+
+    xch_clock_gate u_rx_stride_gate (
+      .clk         (clk),
+      .enable      (!rst_n || rx_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (rx_stride_clk)
+    );
+
+    always_ff @(posedge rx_stride_clk)
+      if (!rst_n)
+        rx_stride <= '0;
+      else if (rx_load[k])
+        rx_stride <= rx_source[2*ADDR_BITS-1:ADDR_BITS];
   end
 
 endmodule

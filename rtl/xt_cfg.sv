@@ -5,6 +5,7 @@ module xt_cfg
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic                               cfg_sel,
   input  logic                               cfg_we,
@@ -49,7 +50,16 @@ module xt_cfg
     else
       request <= cfg_sel;
 
-  always_ff @(posedge clk)
+  logic request_clk;
+
+  xch_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (cfg_sel),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk)
     if (cfg_sel) begin
       write <= cfg_we;
       word <= cfg_addr;
@@ -72,7 +82,18 @@ module xt_cfg
     else
       access <= request;
 
-  always_ff @(posedge clk) begin
+  // the decode and the read-back word are used only in the access cycle, so
+  // they are loaded only in the cycle before it
+  logic decode_clk;
+
+  xch_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
     is_sched <= word < SCHED_WORDS;
     is_desc <= word[CFG_ADDR_BITS-1:4] == REG_DESC[CFG_ADDR_BITS-1:4];
     is_ctrl <= word == REG_CTRL;
@@ -109,8 +130,20 @@ module xt_cfg
   assign corr_clear = accepted && is_corr;
   assign uncorr_clear = accepted && is_uncorr;
 
-  always_ff @(posedge clk)
-    if (accepted && (is_sched || is_desc) && !high)
+  logic staging_load;
+  logic staging_clk;
+
+  assign staging_load = accepted && (is_sched || is_desc) && !high;
+
+  xch_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (staging_load),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk)
+    if (staging_load)
       staging <= write_data;
 
   always_ff @(posedge clk)
@@ -133,7 +166,7 @@ module xt_cfg
   logic                  answer;
   logic                  answer_err;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge decode_clk)
     if (word[7])
       stored <= ENTRY_BITS'(descriptors[desc_index]);
     else
@@ -162,23 +195,50 @@ module xt_cfg
     if (!rst_n) begin
       answer <= 1'b0;
       answer_err <= 1'b0;
-      read_back <= '0;
     end else begin
       answer <= access;
       answer_err <= access && error;
-      read_back <= access && !write && !error ? read_word : '0;
     end
+
+  // read_back is cleared in the cycle after an access and cfg_rdata one
+  // cycle later, so their clocks run only from an access until then
+  logic read_back_clk;
+  logic rdata_clk;
+
+  xch_clock_gate u_read_back_gate (
+    .clk         (clk),
+    .enable      (!rst_n || access || answer),
+    .test_enable (scan_en),
+    .gated_clk   (read_back_clk)
+  );
+
+  always_ff @(posedge read_back_clk)
+    if (!rst_n)
+      read_back <= '0;
+    else
+      read_back <= access && !write && !error ? read_word : '0;
 
   // response
   always_ff @(posedge clk)
     if (!rst_n) begin
       cfg_ack <= 1'b0;
       cfg_err <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       cfg_ack <= answer;
       cfg_err <= answer_err;
-      cfg_rdata <= read_back;
     end
+
+  xch_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (!rst_n || answer || cfg_ack),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk)
+    if (!rst_n)
+      cfg_rdata <= '0;
+    else
+      cfg_rdata <= read_back;
 
 endmodule

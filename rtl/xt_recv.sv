@@ -3,11 +3,13 @@ module xt_recv
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   input  logic [NUM_LANES*LANE_BITS-1:0] lane_in,
 
   input  logic                           select_en,
   input  logic [4:0]                     lane,
+  input  logic                           select_load,
 
   input  logic                           land,
   input  logic                           restart,
@@ -22,9 +24,19 @@ module xt_recv
 );
 
   // one-hot lane select
+  // select_en and lane move only while the sequencer's control pipeline is
+  // open, which select_load gives, so the select's clock stops with it
   logic [NUM_LANES-1:0] select;
+  logic                 select_clk;
 
-  always_ff @(posedge clk)
+  xch_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_load),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk)
     if (!rst_n)
       select <= '0;
     else

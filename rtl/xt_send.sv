@@ -3,6 +3,7 @@ module xt_send
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 send_en,
   input  logic [ADDR_BITS-1:0] send_addr,
@@ -103,21 +104,38 @@ module xt_send
       aligned <= check_data ^ flip;
 
   // error counters
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      corr_count <= 8'd0;
-      uncorr_count <= 8'd0;
-    end else begin
-      if (corr_clear)
-        corr_count <= {7'd0, check_valid && correctable};
-      else if (check_valid && correctable && corr_count != 8'hFF)
-        corr_count <= corr_count + 8'd1;
+  logic corr_clk;
+  logic uncorr_clk;
 
-      if (uncorr_clear)
-        uncorr_count <= {7'd0, check_valid && uncorrectable};
-      else if (check_valid && uncorrectable && uncorr_count != 8'hFF)
-        uncorr_count <= uncorr_count + 8'd1;
-    end
+  xch_clock_gate u_corr_gate (
+    .clk         (clk),
+    .enable      (!rst_n || corr_clear || (check_valid && correctable)),
+    .test_enable (scan_en),
+    .gated_clk   (corr_clk)
+  );
+
+  xch_clock_gate u_uncorr_gate (
+    .clk         (clk),
+    .enable      (!rst_n || uncorr_clear || (check_valid && uncorrectable)),
+    .test_enable (scan_en),
+    .gated_clk   (uncorr_clk)
+  );
+
+  always_ff @(posedge corr_clk)
+    if (!rst_n)
+      corr_count <= 8'd0;
+    else if (corr_clear)
+      corr_count <= {7'd0, check_valid && correctable};
+    else if (check_valid && correctable && corr_count != 8'hFF)
+      corr_count <= corr_count + 8'd1;
+
+  always_ff @(posedge uncorr_clk)
+    if (!rst_n)
+      uncorr_count <= 8'd0;
+    else if (uncorr_clear)
+      uncorr_count <= {7'd0, check_valid && uncorrectable};
+    else if (check_valid && uncorrectable && uncorr_count != 8'hFF)
+      uncorr_count <= uncorr_count + 8'd1;
 
   // send register
   always_ff @(posedge clk)

@@ -5,6 +5,7 @@ module xt_seq
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  sync_go,
   output logic                  sync_rdy,
@@ -27,7 +28,8 @@ module xt_seq
   output logic [1:0]            rx_land,
   output logic [1:0]            rx_start,
   output logic [1:0][2:0]       rx_desc,
-  output logic                  phase_end
+  output logic                  phase_end,
+  output logic                  controls_enable
 );
 
   localparam logic [5:0] LAST_ENTRY = 6'(SCHED_DEPTH - 1);
@@ -155,11 +157,19 @@ module xt_seq
     end
 
   // prefetched entries
-  always_ff @(posedge clk)
-    if (advance || refill) begin
-      current <= following;
-      following <= fetch_entry[ENTRY_BITS-1:1];
-    end
+  logic entry_clk;
+
+  xch_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (advance || refill),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    current <= following;
+    following <= fetch_entry[ENTRY_BITS-1:1];
+  end
 
   // cycle count within an entry
   always_ff @(posedge clk)
@@ -198,14 +208,48 @@ module xt_seq
     if (!rst_n) begin
       send_en <= 1'b0;
       send_start <= 1'b0;
+    end else begin
+      send_en <= running && current_send_en;
+      send_start <= running && first && current_send_en && !current_send_keep;
+    end
+
+  // control pipeline clock gate
+  // every later stage copies the one before it, so once the first stage's
+  // inputs have stood still for LAND_STAGE edges the whole pipeline holds;
+  // the gate stays open from a change until it has passed the last stage
+  logic [1:0]       rx_en_next;
+  logic [1:0]       rx_start_next;
+  logic             controls_change;
+  logic [2:0]       settle;
+  logic             controls_clk;
+
+  assign rx_en_next = {2{running}} & current_rx_en;
+  assign rx_start_next = {2{running && first}} & current_rx_en & ~current_rx_keep;
+  assign controls_change = {rx_en_next, rx_start_next, finish, current_send_desc, current_rx_desc, current_rx_lane}
+                        != {rx_en_pipe[1], rx_start_pipe[1], end_pipe[1], send_desc, rx_desc_pipe[1], rx_lane_pipe[1]};
+  assign controls_enable = !rst_n || controls_change || settle != 3'd0;
+
+  always_ff @(posedge clk)
+    if (!rst_n || controls_change)
+      settle <= 3'(LAND_STAGE - 1);
+    else if (settle != 3'd0)
+      settle <= settle - 3'd1;
+
+  xch_clock_gate u_controls_gate (
+    .clk         (clk),
+    .enable      (controls_enable),
+    .test_enable (scan_en),
+    .gated_clk   (controls_clk)
+  );
+
+  always_ff @(posedge controls_clk)
+    if (!rst_n) begin
       rx_en_pipe <= '0;
       rx_start_pipe <= '0;
       end_pipe <= '0;
     end else begin
-      send_en <= running && current_send_en;
-      send_start <= running && first && current_send_en && !current_send_keep;
-      rx_en_pipe[1] <= {2{running}} & current_rx_en;
-      rx_start_pipe[1] <= {2{running && first}} & current_rx_en & ~current_rx_keep;
+      rx_en_pipe[1] <= rx_en_next;
+      rx_start_pipe[1] <= rx_start_next;
       end_pipe[1] <= finish;
       for (int s = 2; s <= LAND_STAGE; s++) begin
         rx_en_pipe[s] <= rx_en_pipe[s-1];
@@ -214,7 +258,7 @@ module xt_seq
       end
     end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge controls_clk) begin
     send_desc <= current_send_desc;
     rx_desc_pipe[1] <= current_rx_desc;
     rx_lane_pipe[1] <= current_rx_lane;
