@@ -308,6 +308,16 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - 0
      - 2,312 tile; 3,008 top level
+   * - h3
+     - xch_cluster
+     - trial to the detail stage's global route and repair, not routed:
+       repeater split at the keep-out's west edge on 21 broadcast trees
+     - +10.0
+     - 0
+     - +13.8
+     - 1
+     - -
+     - -
 
 Records
 -------
@@ -340,3 +350,4 @@ Records
    g5_flat_hold
    g6_lane_hold_eco
    g7_release
+   h3_slew_cause
