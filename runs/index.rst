@@ -318,6 +318,16 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - -
      - -
+   * - h3
+     - xch_cluster
+     - trial to the detail stage's global route and repair, not routed:
+       repeater split at the keep-out's west edge on 21 broadcast trees
+     - +10.0
+     - 0
+     - +13.8
+     - 1
+     - -
+     - -
 
 Records
 -------
@@ -351,3 +361,4 @@ Records
    g6_lane_hold_eco
    g7_release
    p1_power_analysis
+   h3_slew_cause
