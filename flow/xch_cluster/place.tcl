@@ -434,24 +434,16 @@ for {set bit 0} {$bit < 1024} {incr bit} {
   }
   lappend trunk_sinks {*}$others
 
-  set keepout_height [expr {$trunk_y > $keep_y1 - 2 && $trunk_y < $keep_y2 + 2}]
-  set driver_x [expr {double([lindex [$driver getLocation] 0]) / $dbu}]
-  set driver_west [expr {$driver_x < $spine_middle}]
-
-  # at the keep-out's height a driver east of the keep-out hands the
-  # repeater every load west of it, so that the stage over the keep-out is
-  # short: split at the spine's middle, the second repeater's 143 um run
-  # there took a 104 um detour and had 0.29 ns edges (run h3)
-  set split_x [expr {$keepout_height && $driver_x > $keep_x2 ? $keep_x1 : $spine_middle}]
+  set driver_west [expr {double([lindex [$driver getLocation] 0]) / $dbu < $spine_middle}]
   set far {}
   foreach iterm $trunk_sinks {
-    if {([pin_x $iterm] < $split_x) != $driver_west} {
+    if {([pin_x $iterm] < $spine_middle) != $driver_west} {
       lappend far [list [pin_x $iterm] $iterm]
     }
   }
   set repeater {}
   if {[llength $far]} {
-    if {$keepout_height} {
+    if {$trunk_y > $keep_y1 - 2 && $trunk_y < $keep_y2 + 2} {
       set far [lsort -real -index 0 $far]
       set repeater_x [lindex $far [expr {$driver_west ? 0 : "end"}] 0]
     } else {
