@@ -157,6 +157,8 @@ module xt_seq
     end
 
   // prefetched entries
+  // each gate clocks at most 40 registers, as a schedule entry's does, so
+  // that no gated branch needs a deeper tree than the entries'
   logic entry_clk;
 
   xch_clock_gate u_entry_gate (
@@ -166,10 +168,20 @@ module xt_seq
     .gated_clk   (entry_clk)
   );
 
-  always_ff @(posedge entry_clk) begin
+  logic following_clk;
+
+  xch_clock_gate u_following_gate (
+    .clk         (clk),
+    .enable      (advance || refill),
+    .test_enable (scan_en),
+    .gated_clk   (following_clk)
+  );
+
+  always_ff @(posedge entry_clk)
     current <= following;
+
+  always_ff @(posedge following_clk)
     following <= fetch_entry[ENTRY_BITS-1:1];
-  end
 
   // cycle count within an entry
   always_ff @(posedge clk)
@@ -213,15 +225,14 @@ module xt_seq
       send_start <= running && first && current_send_en && !current_send_keep;
     end
 
-  // control pipeline clock gate
+  // control pipeline clock gates
   // every later stage copies the one before it, so once the first stage's
-  // inputs have stood still for LAND_STAGE edges the whole pipeline holds;
-  // the gate stays open from a change until it has passed the last stage
+  // inputs have stood still for LAND_STAGE edges the whole pipeline holds.
+  // The gates stay open from a change until it has passed the last stage.
   logic [1:0]       rx_en_next;
   logic [1:0]       rx_start_next;
   logic             controls_change;
   logic [2:0]       settle;
-  logic             controls_clk;
 
   assign rx_en_next = {2{running}} & current_rx_en;
   assign rx_start_next = {2{running && first}} & current_rx_en & ~current_rx_keep;
@@ -235,14 +246,21 @@ module xt_seq
     else if (settle != 3'd0)
       settle <= settle - 3'd1;
 
-  xch_clock_gate u_controls_gate (
-    .clk         (clk),
-    .enable      (controls_enable),
-    .test_enable (scan_en),
-    .gated_clk   (controls_clk)
-  );
+  localparam int DESC_SPLIT = LAND_STAGE / 2;
+  localparam int LANE_SPLIT = SELECT_STAGE / 2;
 
-  always_ff @(posedge controls_clk)
+  logic [4:0] controls_clk;
+
+  for (genvar g = 0; g < 5; g++) begin : g_controls_gate
+    xch_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (controls_enable),
+      .test_enable (scan_en),
+      .gated_clk   (controls_clk[g])
+    );
+  end
+
+  always_ff @(posedge controls_clk[0])
     if (!rst_n) begin
       rx_en_pipe <= '0;
       rx_start_pipe <= '0;
@@ -258,15 +276,26 @@ module xt_seq
       end
     end
 
-  always_ff @(posedge controls_clk) begin
+  always_ff @(posedge controls_clk[1]) begin
     send_desc <= current_send_desc;
     rx_desc_pipe[1] <= current_rx_desc;
-    rx_lane_pipe[1] <= current_rx_lane;
-    for (int s = 2; s <= LAND_STAGE; s++)
+    for (int s = 2; s <= DESC_SPLIT; s++)
       rx_desc_pipe[s] <= rx_desc_pipe[s-1];
-    for (int s = 2; s <= SELECT_STAGE; s++)
+  end
+
+  always_ff @(posedge controls_clk[2])
+    for (int s = DESC_SPLIT + 1; s <= LAND_STAGE; s++)
+      rx_desc_pipe[s] <= rx_desc_pipe[s-1];
+
+  always_ff @(posedge controls_clk[3]) begin
+    rx_lane_pipe[1] <= current_rx_lane;
+    for (int s = 2; s <= LANE_SPLIT; s++)
       rx_lane_pipe[s] <= rx_lane_pipe[s-1];
   end
+
+  always_ff @(posedge controls_clk[4])
+    for (int s = LANE_SPLIT + 1; s <= SELECT_STAGE; s++)
+      rx_lane_pipe[s] <= rx_lane_pipe[s-1];
 
   assign rx_select_en = rx_en_pipe[SELECT_STAGE];
   assign rx_lane = rx_lane_pipe[SELECT_STAGE];
