@@ -22,6 +22,18 @@ set_case_analysis 0 [get_ports scan_en]
 # only 7.7 ps at FF, on scan stitches between differently gated branches.
 # At 800 ps, 10 ps in hand left 8.3 ps at sign-off (run g2).
 repair_timing -setup_margin 10 -hold_margin 12
+
+# input hold
+# the inputs' minimum delay counts from the mean register arrival, and the
+# registers behind mem_rd_data stood up to 17 ps after it, where sign-off
+# read 5.6 ps of hold against 12 ps on global routes. These inputs get
+# their hold repaired 8 ps early, and the lane inputs, whose paths set the
+# broadcast cycle, 2 ps early (sign-off then read 10.6 ps, run p3).
+set early_inputs [get_ports {mem_rd_data* cfg_sel cfg_we cfg_addr* cfg_wdata* sync_go rst_n scan_in*}]
+set_input_delay {*}[at_mean_arrival clk_core] -min -8 $early_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min -2 [get_ports lane_in*]
+repair_timing -hold -setup_margin 10 -hold_margin 12
+read_sdc constraints/xch_tile.func.sdc
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt
