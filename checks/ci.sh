@@ -101,5 +101,10 @@ step excerpts_reject_missing_figure rejects_with \
   'no figure for the VSS drop at 1.25 times' \
   -- tclsh flow/xch_cluster/excerpts.tcl g1 tests/cases/handoff_reports_missing "$out/excerpts_missing"
 
+# power target on release 1.1's figure at 1.25 GHz
+step targets_reject_power rejects_with \
+  'FAIL power 1250: 72.305 mW at peak exchange (at most 65.1 mW)' \
+  -- python3 checks/targets.py --power 1250 tests/cases/power_over_report.json
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -17,6 +17,7 @@ CHAIN_MAX = 600
 CHAIN_BALANCE = 1.1
 IR_LIMIT_PCT = 3.0
 IR_MARGIN = 1.25
+POWER_LIMIT_MW = 65.1
 RAILS = ("VDD", "VSS")
 TILES = 8
 TILE_MASTER = "xch_tile"
@@ -224,6 +225,19 @@ def check_ir(report, grade, tile_report, cluster_report):
                      f"{IR_MARGIN} x ({tile[rail]:.3f}% tile + {cluster[rail]:.3f}% top) = {total:.3f}% (at most {IR_LIMIT_PCT:.0f}%)")
 
 
+def check_power(report, grade, cluster_report):
+    if not cluster_report.is_file():
+        report.check(False, f"power {grade}", f"{cluster_report} not found")
+        return
+    figures = json.loads(cluster_report.read_text()).get("figures", {})
+    power = figures.get("power_mw")
+    if not isinstance(power, (int, float)):
+        report.check(False, f"power {grade}", f"no power_mw figure in {cluster_report}")
+        return
+    report.check(power <= POWER_LIMIT_MW, f"power {grade}",
+                 f"{power:.3f} mW at peak exchange (at most {POWER_LIMIT_MW} mW)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile-def", type=Path, default=Path("build/xch_tile/final.def"))
@@ -232,6 +246,8 @@ def main():
     parser.add_argument("--cluster-chains", type=Path, default=Path("build/xch_cluster/scan_chains.txt"))
     parser.add_argument("--ir", nargs=3, action="append", metavar=("GRADE", "TILE_REPORT", "CLUSTER_REPORT"),
                         help="a grade's sign-off reports of both levels; default both grades in build/signoff")
+    parser.add_argument("--power", nargs=2, action="append", metavar=("GRADE", "CLUSTER_REPORT"),
+                        help="a grade's cluster sign-off report for the power target; default those of --ir")
     args = parser.parse_args()
 
     report = Report()
@@ -269,6 +285,10 @@ def main():
                          ("1250", "build/signoff/xch_tile_1250/report.json", "build/signoff/xch_cluster_1250/report.json")]
     for grade, tile_report, cluster_report in grades:
         check_ir(report, grade, Path(tile_report), Path(cluster_report))
+
+    # the cluster's power at peak exchange, tiles included, at each grade
+    for grade, cluster_report in args.power or [(grade, cluster_report) for grade, _, cluster_report in grades]:
+        check_power(report, grade, Path(cluster_report))
 
     print(f"targets: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
