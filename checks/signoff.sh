@@ -49,6 +49,19 @@ together() {
   wait "${pids[@]}"
 }
 
+# a step started in the background, beside the groups that follow it, and
+# waited for by finish_background
+background=()
+start_background() {
+  steps+=("$1")
+  run_step "$@" &
+  background+=($!)
+}
+finish_background() {
+  wait "${background[@]}"
+  background=()
+}
+
 # RELEASE=1 runs the four sign-offs against the release bars, with nothing open
 release=()
 if [ "${RELEASE:-0}" = 1 ]; then
@@ -59,20 +72,25 @@ fi
 step tile_layout make tile-final tile-gds tile-views tile-picture
 step cluster_layout make cluster-final cluster-gds cluster-picture
 
-# the tile's sign-off at both grades, beside the simulations, which read the
-# netlists alone
+# the cluster's scan simulation reads only the netlists, and its build is
+# mostly one long thread, so it runs beside both sign-off groups, which do
+# not wait for it; three build jobs fit beside the cluster's two sign-offs
+start_background cluster_scan_sim make cluster-scan-sim SCAN_JOBS=3
+
+# the tile's sign-off at both grades, beside the tile's scan simulation and
+# the four-state reset run
 kit_lef=$FLOW_HOME/platforms/asap7/lef
 together \
   tile_signoff signoff run signoff/xch_tile.toml -j 4 "${release[@]}" -- \
   tile_signoff_1250 signoff run signoff/xch_tile_1250.toml -j 4 "${release[@]}" -- \
   tile_scan_sim make tile-scan-sim -- \
-  cluster_scan_sim make cluster-scan-sim -- \
   reset_x make reset-x
 
 # the cluster's sign-off at both grades, which needs the tile's passing runs
 together \
   cluster_signoff signoff run signoff/xch_cluster.toml -j 6 "${release[@]}" -- \
   cluster_signoff_1250 signoff run signoff/xch_cluster_1250.toml -j 6 "${release[@]}"
+finish_background
 
 # the hand-off, whose IR maps are read from the 1.25 GHz sign-offs, beside
 # flat timing, which reads both levels' sign-off netlists and parasitics;
