@@ -39,6 +39,22 @@ scan_netlists_xch_cluster := $(TILE_BUILD)/final.v
 # order of the tile's own chain file
 scan_chains_xch_cluster := $(foreach place,0:0 1:7 2:14 3:21 4:28 5:35 6:42 7:49,$(TILE_BUILD)/scan_chains.txt:u_tile$(place))
 
+# fill, tap and decap cells have no ports or function, and the cluster's
+# netlist holds about 870,000, so the simulator reads copies without them
+physical_cell := ^ (FILLER|FILLERxp5|TAPCELL|DECAPx[0-9]+)_ASAP7_75t_(R|L|SL) [^ ]+ \(\);$$
+scan_logic_xch_tile := $(SCAN_DIR)/xch_tile.v
+scan_logic_xch_cluster := $(SCAN_DIR)/xch_cluster.v $(SCAN_DIR)/xch_tile.v
+
+$(SCAN_DIR)/$(BLOCK).v: $(SCAN_NETLIST)
+	mkdir -p $(@D)
+	grep -Ev '$(physical_cell)' $< > $@
+
+ifeq ($(BLOCK),xch_cluster)
+$(SCAN_DIR)/xch_tile.v: $(TILE_BUILD)/final.v
+	mkdir -p $(@D)
+	grep -Ev '$(physical_cell)' $< > $@
+endif
+
 .PHONY: scan-sim
 
 $(SCAN_DIR)/scan_dut.svh $(SCAN_DIR)/chains.tab &: $(SCAN_NETLIST) $(SCAN_CHAINS) $(scan_netlists_$(BLOCK)) tests/scan/chains.py
@@ -47,11 +63,11 @@ $(SCAN_DIR)/scan_dut.svh $(SCAN_DIR)/chains.tab &: $(SCAN_NETLIST) $(SCAN_CHAINS
 	  --chains $(SCAN_CHAINS) $(addprefix --chains ,$(scan_chains_$(BLOCK))) --held $(scan_held_$(BLOCK)) \
 	  --include $(SCAN_DIR)/scan_dut.svh --table $(SCAN_DIR)/chains.tab
 
-$(SCAN_DIR)/obj/Vscan_tb: $(SCAN_DIR)/scan_dut.svh tests/scan/scan_tb.sv $(scan_cells)
+$(SCAN_DIR)/obj/Vscan_tb: $(SCAN_DIR)/scan_dut.svh tests/scan/scan_tb.sv $(scan_logic_$(BLOCK)) $(scan_cells)
 	$(VERILATOR) --binary --timing --x-initial unique --x-assign unique --top-module scan_tb --build-jobs $(SCAN_JOBS) \
 	  -MAKEFLAGS "OPT_FAST=$(SCAN_OPT) OPT_SLOW=$(SCAN_OPT)" \
 	  -Wno-fatal -Wno-TIMESCALEMOD -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN $(scan_defines_$(BLOCK)) \
-	  -I$(SCAN_DIR) --Mdir $(SCAN_DIR)/obj tests/scan/scan_tb.sv $(SCAN_NETLIST) $(scan_netlists_$(BLOCK)) $(scan_cells) \
+	  -I$(SCAN_DIR) --Mdir $(SCAN_DIR)/obj tests/scan/scan_tb.sv $(scan_logic_$(BLOCK)) $(scan_cells) \
 	  > $(SCAN_DIR)/build.log 2>&1 || { tail -30 $(SCAN_DIR)/build.log; exit 1; }
 
 scan-sim: $(SCAN_DIR)/obj/Vscan_tb $(SCAN_DIR)/chains.tab
