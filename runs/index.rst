@@ -308,6 +308,16 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - 0
      - 2,312 tile; 3,008 top level
+   * - h2
+     - xch_cluster
+     - time of the scan simulation in g7: its build is mostly one thread;
+       make signoff no longer waits for it, and it reads no fill cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -340,3 +350,4 @@ Records
    g5_flat_hold
    g6_lane_hold_eco
    g7_release
+   h2_scan_sim_time
