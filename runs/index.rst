@@ -328,6 +328,16 @@ placed blocks. A dash marks a figure that the run did not reach.
      - 1
      - -
      - -
+   * - h2
+     - xch_cluster
+     - time of the scan simulation in g7: its build is mostly one thread;
+       make signoff no longer waits for it, and it reads no fill cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -361,4 +371,5 @@ Records
    g6_lane_hold_eco
    g7_release
    p1_power_analysis
+   h2_scan_sim_time
    h3_slew_cause
