@@ -529,10 +529,10 @@ depends on the period, so the budgets are the same in ps at both grades.
 Each budget is the spine's share of its pin group, measured on the release
 1.1 layout, plus 15 ps, rounded up to 5 ps. The share is the larger of two
 flat readings at SS, one on the flow's extraction and one on the sign-off's
-(``flow/xch_cluster/tile_budgets.tcl``, run p2). The margin covers the
-difference between the two extractions, which was at most 9 ps, and a later
-change on the spine's side, such as a repair or a hold ECO, of up to 6 ps
-beyond it. Where the share lies more than 15 ps below the budget of
+(``flow/xch_cluster/tile_budgets.tcl``, run p2). The larger reading
+covers the difference between the extractions, up to 11 ps on these
+groups, and the margin covers a later change on the spine's side, such as
+a repair or a hold ECO, without a new reading. Where the share lies more than 15 ps below the budget of
 release 1.1, that budget stands. A tile that meets these budgets alone
 therefore meets every tile pin across the boundary, and the cluster's
 sign-off and flat timing confirm it.

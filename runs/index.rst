@@ -328,6 +328,16 @@ placed blocks. A dash marks a figure that the run did not reach.
      - 1
      - -
      - -
+   * - p2
+     - both levels
+     - spine's share of each tile pin group at SS on g7's layouts, flow's
+       and sign-off's extraction; tile budgets of H1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - h2
      - xch_cluster
      - time of the scan simulation in g7: its build is mostly one thread;
@@ -371,5 +381,6 @@ Records
    g6_lane_hold_eco
    g7_release
    p1_power_analysis
+   p2_tile_budgets
    h2_scan_sim_time
    h3_slew_cause
