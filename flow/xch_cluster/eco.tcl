@@ -6,20 +6,21 @@ open_stage 7_route
 
 # hold ECO on the lane inputs, on the routed database
 # Timed flat, the port budgets count from a mean clock arrival that takes in
-# the tiles' registers, which the clock reaches 15 ps before the spine's at
-# FF, so the lane inputs' hold reads worse flat than here: on the layout of
-# run g4, flat timing on sign-off's extraction read each lane register 5.8 to
-# 9.6 ps (func) and 3.3 to 7.1 ps (shift) above this stage's reading with the
-# lane inputs' minimum delay 25 ps below the budget. The ECO therefore times
-# the lane inputs 25 ps early, on this layout's own extraction, and gives
-# each lane register that reads under 5 ps the least delay that reaches it,
-# for flat hold of about 6 ps or more in both modes. Setup at SS at 1.25 GHz
-# may fall to 16 ps on a lane register, or stay where it was if lower, which
-# is no lower than the worst lane setup of the layout before the ECO. The
-# signed-off constraints do not change.
+# the tiles' registers, so the lane inputs' hold reads worse flat than here,
+# by the difference of the two mean arrivals at FF. On the layouts of the
+# power recovery (run p3) that difference was 6.1 ps, and each lane
+# register's hold read 7.4 ps (func) and 5.4 ps (shift) lower flat than here,
+# where shift itself read 3.5 ps under func (it was 15 ps and more on run
+# g4's layout, for which the offset was 25 ps). The ECO therefore times the
+# lane inputs 13 ps early, on this layout's own extraction, and gives each
+# lane register that reads under 5 ps the least delay that reaches it, for
+# flat hold of about 10 ps (func) and 9 ps (shift) or more. Setup at SS at
+# 1.25 GHz may fall to 16 ps on a lane register, or stay where it was if
+# lower, which is no lower than the worst lane setup of the layout before
+# the ECO. The signed-off constraints do not change.
 set lane_hold_target 5
 set lane_setup_floor 16
-set lane_input_offset -25
+set lane_input_offset -13
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/7_route.spef
