@@ -11,6 +11,8 @@ is a fault that the crossing check and flat timing found in the netlist, and
 its fix changed the reset structure; row B2 is a miss that flat timing found
 on the layout closed at 800 ps. Rows G1 and G2 come from the review of
 the 1.25 GHz grade, and rows F1 to F4 from a reading of release 1.0.
+Rows P1 to P7 come from the review of the power recovery, and rows H1 to H3
+from a reading of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +298,105 @@ the 1.25 GHz grade, and rows F1 to F4 from a reading of release 1.0.
        hand-off constraints carry the bound, one clk_core cycle of the grade,
        with its reason, and the boundary table has reset rows.
      - run g1: ``views/boundary.txt`` at both grades
+   * - P1
+     - Sizing judged by the tile's own timing spends boundary slack that the
+       tile cannot see: with the tile's budgets 43 to 114 ps below the
+       spine's measured shares, a read-back path to ``cfg_rdata`` at
+       +120 ps alone has +6 ps across the boundary, and downsized to the
+       tile's +31.9 ps margin it reads -82 ps at the cluster and flat while
+       the tile's sign-off passes.
+     - high
+     - The tile's budgets are the measured shares plus 15 ps (row H1), so
+       the tile is timed with the shares as its external delays after every
+       change.
+     - tile sign-off at both grades on the new budgets; cluster sign-off and
+       flat timing at both grades, flat setup at 1.25 GHz no lower than
+       +17.5 ps
+   * - P2
+     - Flat lane-input hold moves about 1 ps for each ps of the tile's clock
+       arrival, because flat timing counts the port budgets from a mean
+       arrival over the tiles' registers; a tile tree 10 ps earlier at FF
+       takes flat hold from +9.0 / +6.3 ps to about -1.0 / -3.7 ps while
+       both levels' sign-offs pass.
+     - high
+     - The tile's mean register arrival at SS and FF is reported for each
+       tile layout and held at release 1.1's, or the lane hold ECO's offset
+       is derived again. Clock gates clock at most 40 registers each, so
+       that no gated branch deepens the tree.
+     - tile insertion delay at SS and FF in the run record; flat timing in
+       both modes at both grades
+   * - P3
+     - Threshold voltage swaps can reach almost nothing: with one layout and
+       one activity per cycle at both grades, the power that does not scale
+       with the clock is about 0.12 mW for the cluster against 7.2 mW
+       needed.
+     - medium
+     - No threshold voltage lever; the recovery starts from the dynamic
+       power split by group.
+     - power analysis of release 1.1 at both grades (run p1)
+   * - P4
+     - Clock gating was counted on flops that are already gated: the 48
+       schedule entry gates hold 1,920 of the tile's 3,500 flops and are
+       closed at peak.
+     - medium
+     - Only the ungated flops that hold their value at peak, listed by unit
+       from the netlist and the activity, count for the gating lever.
+     - power analysis of release 1.1 (run p1): 639 such flops a tile,
+       0.947 mW at 1.25 GHz
+   * - P5
+     - The delay cell lever started with the lane inputs, which carry the
+       thinnest margins: removing a step of 2 to 10 ps breaks the flat hold
+       floor of +6.3 ps in shift.
+     - medium
+     - The lane inputs' delay cells stay out of the recovery.
+     - flat timing in both modes at both grades; cluster sign-off
+   * - P6
+     - The plan kept the slew limit of 0.32 ns rather than release 1.1's
+       0.287 ns, while the repeater lever acts on the worst node.
+     - low
+     - Worst slew no higher than 0.287 ns.
+     - cluster sign-off's slew figure
+   * - P7
+     - The 65.1 mW target was called release 1.0's figure; it is release
+       1.1's at 1.125 GHz, and a target counted from a remeasured figure
+       would conflict with the chip's absolute plan.
+     - low
+     - The target is release 1.1's 1.125 GHz power, 65.1 mW, absolute, with
+       the sign-off's method unchanged.
+     - the targets script's power check of the sign-off figure at 1.25 GHz
+   * - H1
+     - The tile's port budgets lay below the spine's measured shares on
+       most groups (``lane_in`` 443 against 400 ps, ``cfg_rdata`` 514
+       against 400 ps), so the tile's own sign-off was no contract for the
+       cluster.
+     - medium
+     - Each budget is the larger of two flat readings of the share at SS
+       (flow's and sign-off's extraction) plus 15 ps, rounded up to 5 ps,
+       and the specification gives the derivation; both grades and shift
+       keep one set of budgets in ps.
+     - ``make tile-budgets`` (run p2); tile sign-off at both grades on the
+       new budgets
+   * - H2
+     - The cluster scan simulation took 4,221 s in run g7 against 1,473 s
+       in run c15, most of it in the simulator's build, and set the release
+       run's length by about 35 minutes.
+     - low
+     - make signoff starts the cluster's scan simulation after the cluster
+       layout, beside both sign-off groups, which no longer wait for it,
+       and the simulator reads copies of the netlists without their fill,
+       tap and decap cells.
+     - run h2
+   * - H3
+     - The worst slew at the cluster rose from 0.246 ns (release 1.0) to
+       0.287 ns at the input of ``u_spine.u_lanes.broadcast_repeater_237``.
+     - low
+     - The cause is a detour of 104 um under the monitor keep-out on the
+       stage that crosses it, which the detail stage's global route takes
+       once the repairs fill M6 over the keep-out (run h3). A repeater split
+       at the keep-out's west edge shortened the stage at global route but
+       moved the worst estimate to another tree, so it stays out of the flow
+       until a routed run shows it.
+     - run h3; cluster sign-off's slew figure
 
 Results
 -------
@@ -402,3 +503,46 @@ Results
        because the model folds the clock insertion delay into the check, so
        the chip must time the bound on the hand-off netlist and SPEF; this
        stays listed as a weakness
+   * - P1, H1
+     - the tile closes against budgets at or above the measured shares:
+       SIGNOFF PASS under ``xch_tile`` and ``xch_tile_1250`` with setup
+       +113.9 / +25.0 ps and hold +10.55 ps (run p3); the cluster's
+       sign-off passes at both grades (setup +97.1 / +8.3 ps) and flat
+       setup at 1.25 GHz reads +14.8 ps, under the floor of +17.5 ps, so the
+       margin stays open
+   * - P2
+     - the tile's mean register arrival moved from 204.6 to 200.0 ps at SS
+       and from 108.9 to 109.4 ps at FF; the top tree still moved the
+       tiles' registers nearer the spine's, so the lane hold ECO's offset
+       was derived again (25 to 13 ps) and the ECO rerun; flat hold at FF
+       reads +5.7 ps (func) and +4.8 ps (shift), under release 1.1's +9.0
+       and +6.3 ps, so the margin stays open (run p3)
+   * - P3
+     - confirmed: the part that does not scale with the clock is 0.12 mW of
+       the cluster's 72.3 mW (run p1)
+   * - P4
+     - 639 ungated flops a tile hold at peak (0.947 mW of clock pins at
+       1.25 GHz); after gating 776 flops left the ungated clock and the
+       tile fell from 4.763 to 3.685 mW (runs p1, p3)
+   * - P5
+     - no lane input delay cell was taken out; the ECO on the new layout
+       added 66 and changed 203 (run p3)
+   * - P6
+     - the worst slew fell from 0.287 to 0.252 ns, at
+       ``broadcast_column3_170_north`` (run p3)
+   * - P7
+     - the targets script holds the cluster's sign-off power to 65.1 mW at
+       each grade and rejects release 1.1's 72.305 mW at 1.25 GHz (CI step
+       targets_reject_power); run p3 reads 63.944 mW at 1.25 GHz and
+       57.566 mW at 1.125 GHz
+   * - H2
+     - the build is mostly one thread of the simulator's scheduling, about
+       the square of the flop count; make signoff now runs the cluster's
+       scan simulation beside both sign-off groups, and the simulator reads
+       no fill cells (run h2: 3,182 s build against 3,621 s, about 34
+       minutes off the release run by its step times, not yet measured in
+       a whole run)
+   * - H3
+     - the 0.287 ns slew came with the 1.25 GHz layouts, not the ECO: a
+       104 um detour under the keep-out (run h3); on the layout of run p3
+       the worst is 0.252 ns on another tree, with the flow unchanged
