@@ -338,6 +338,17 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - -
      - -
+   * - p3
+     - both levels
+     - tile clock gates on the registers that hold at peak, tile budgets of
+       p2, input hold repair, lane hold ECO offset 13 ps; 63.944 mW at
+       1.25 GHz; tile / cluster at 1.25 GHz
+     - +25.0 / +8.3
+     - 0 / 0
+     - +10.55 / +11.0
+     - -
+     - 0
+     - 2,326 tile; 3,037 top level
    * - h2
      - xch_cluster
      - time of the scan simulation in g7: its build is mostly one thread;
@@ -382,5 +393,6 @@ Records
    g7_release
    p1_power_analysis
    p2_tile_budgets
+   p3_clock_gating
    h2_scan_sim_time
    h3_slew_cause
