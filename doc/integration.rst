@@ -158,12 +158,16 @@ within 0.01 ps, so one set serves both grades (Timing views). The IR map is
 at the peak-exchange power of the 1.25 GHz grade, which draws the most
 current.
 
-The layout of release 1.1 (the tile of run g4, the cluster of run g6) is
-implemented at 800 ps. Its hand-off gives positive setup and hold slack on
-every boundary group at both grades, on the netlist and on the Liberty
-views (excerpt under Timing views). Release 1.0's layout, which main no
-longer holds, gave negative setup slack at 1.25 GHz on ``lane_in``,
-``sync_ack`` and the AXI4-Lite inputs (run g1).
+The layout of main (run p3) is implemented at 800 ps, like release 1.1's.
+Its hand-off gives positive setup and hold slack on every boundary group at
+both grades, on the netlist and on the Liberty views (excerpt under Timing
+views). Release 1.0's layout gave negative setup slack at 1.25 GHz on
+``lane_in``, ``sync_ack`` and the AXI4-Lite inputs (run g1).
+
+At peak exchange the cluster draws 63.9 mW at 1.25 GHz and 57.6 mW at
+1.125 GHz, each tile 3.69 and 3.32 mW of it, by the sign-off command's
+power on the testbench's peak-exchange workload at the typical corner
+(run p3). The chip's power plan counts 65.1 mW a cluster at either grade.
 
 Clocks
 ------
@@ -324,12 +328,11 @@ tiles flattened, because at FF the clock reaches the tiles' registers about
 Checks run and not run
 ----------------------
 
-The figures below are of the layouts of release 1.1: the tile of run g4,
-built from commit 7d5221c, and the cluster of run g6, which adds the lane
-hold ECO to g4's routed cluster, signed off under both grades'
-configurations (``runs/``). Run g7, the clean build of release 1.1,
-repeated both layouts file for file and every figure below. The figures of
-the hand-off's own checks are in the excerpt after the table.
+The figures below are of the layouts of main, both levels of run p3,
+built from commit f239649 and signed off under both grades'
+configurations (``runs/``). They are not a release: release 1.1's figures
+are in run g7's record. The figures of the hand-off's own checks are in the
+excerpt after the table.
 
 .. list-table::
    :header-rows: 1
@@ -339,20 +342,20 @@ the hand-off's own checks are in the excerpt after the table.
      - 1.125 GHz
      - 1.25 GHz
    * - cluster sign-off, both modes, SS, TT and FF
-     - SIGNOFF PASS; setup +104.4 ps at SS, hold +13.9 ps at FF, 65.1 mW
-       at peak exchange, worst slew 0.287 ns of 0.32
-     - SIGNOFF PASS; setup +15.5 ps at SS, hold +13.9 ps at FF, 72.3 mW
-       at peak exchange, worst slew 0.287 ns of 0.32
+     - SIGNOFF PASS; setup +97.1 ps at SS, hold +11.0 ps at FF, 57.6 mW
+       at peak exchange, worst slew 0.252 ns of 0.32
+     - SIGNOFF PASS; setup +8.3 ps at SS, hold +11.0 ps at FF, 63.9 mW
+       at peak exchange, worst slew 0.252 ns of 0.32
    * - tile sign-off
-     - SIGNOFF PASS; setup +120.8 ps, hold +9.35 ps, 4.29 mW
-     - SIGNOFF PASS; setup +31.9 ps, hold +9.35 ps, 4.76 mW
+     - SIGNOFF PASS; setup +113.9 ps, hold +10.55 ps, 3.32 mW
+     - SIGNOFF PASS; setup +25.0 ps, hold +10.55 ps, 3.69 mW
    * - flat timing across the hierarchy
-     - setup +106.4 ps at SS; hold at FF +9.0 ps (func) and +6.3 ps
-       (shift)
-     - setup +17.5 ps at SS; hold at FF +9.0 ps (func) and +6.3 ps
-       (shift)
+     - setup +103.7 ps at SS; hold at FF +5.7 ps (func) and +4.8 ps
+       (shift), +3.0 ps in shift at SS
+     - setup +14.8 ps at SS; hold at FF +5.7 ps (func) and +4.8 ps
+       (shift), +3.0 ps in shift at SS
    * - scan shift and capture simulation of the routed cluster
-     - 59 chains, 29,543 flops, 23,346,190 bits checked, no mismatch
+     - 59 chains, 29,567 flops, 23,359,102 bits checked, no mismatch
      - the same (shift runs at scan_clk)
    * - four-state reset simulation
      - pass
@@ -361,11 +364,11 @@ the hand-off's own checks are in the excerpt after the table.
 Flat hold is thinnest on lane inputs into the spine's lane registers. With
 the tiles flattened, the budgets' reference, the mean clock arrival at the
 port registers, takes in the tiles' registers, which the clock reaches
-15 ps earlier at FF, so these paths read about 15 ps worse than in the
-cluster's own timing, which the hand-off constraints and views carry. The
-cluster's ECO stage gives the lane registers hold delay for that (run g6),
+earlier at FF, so these paths read about 6 ps worse than in the cluster's
+own timing, which the hand-off constraints and views carry. The cluster's
+ECO stage gives the lane registers hold delay for that (runs g6 and p3),
 so a chip that clocks the lane sources at the tiles' arrival still meets
-hold there by +6.3 ps (shift) and +9.0 ps (func).
+hold there by +4.8 ps (shift) and +5.7 ps (func).
 
 .. include:: handoff/checks.rst
 
@@ -436,8 +439,8 @@ The tile's own views, which the cluster's layout and timing read, come from
      - ``xch_cluster.scan_chains.txt``
      - every chain from ``scan_in[N]`` to ``scan_out[N]``, flop by flop
 
-The figures below are excerpts of the hand-off reports of run g7, the
-clean build of release 1.1, which ``make cluster-excerpts RUN=g7`` writes into
+The figures below are excerpts of the hand-off reports of run p3, the
+layouts of main, which ``make cluster-excerpts RUN=p3`` writes into
 ``doc/handoff``.
 
 Abstract
@@ -515,7 +518,7 @@ speed grade. ``make cluster-handoff`` writes each corner's view again with
 the constraints of the 1.25 GHz grade and compares every figure of the two,
 words exactly and numbers within 0.01 ps. The hand-off's views are those
 written at 1.125 GHz, and their first line says so. The excerpt below gives
-the comparison of run g7.
+the comparison of run p3.
 
 .. include:: handoff/views.rst
 
@@ -570,7 +573,7 @@ one. The first lines of each file name the committed file, the corner, the
 grade, the reference registers and their arrivals. The functional files of
 the two grades differ only in the clock periods and the reset pins' bound,
 since the reference registers and their arrivals belong to the layout. The
-excerpt below gives them for run g7.
+excerpt below gives them for run p3.
 
 
 .. include:: handoff/constraints.rst
@@ -605,7 +608,7 @@ bump covers the VDD strap whose centre lies 4 um west of the bump's centre,
 and a VSS pad covers the VSS strap 4 um east of it, so the chip joins the
 cluster only at the M9 under its pads. The monitor's site is marked, and no
 cluster M8 or M9 lies under its pad. The excerpt below sums up the straps and
-bump sites of run g7's description, and the Monitor site excerpt gives its
+bump sites of run p3's description, and the Monitor site excerpt gives its
 keep-out, window, pad and monitor ground.
 
 .. include:: handoff/grid.rst
@@ -642,7 +645,7 @@ The sum holds each tile's pins at one voltage, so it leaves out how the
 cluster's grid varies along a tile's pins. The monitor's current is left
 out, as the Monitor site section says.
 
-The excerpt below gives the map of run g7: the worst point of each rail,
+The excerpt below gives the map of run p3: the worst point of each rail,
 the worst of each part, and the drop against the limits. Its first table
 holds the summed map's worst points, and the second says which part each
 lies in and how much of a tile's drop is the cluster's at the tile's pins.

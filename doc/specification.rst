@@ -89,6 +89,49 @@ west edge.
    * - ``xs_clock``
      - clock multiplexers at the clk_core and clk_axi roots
 
+Registers that hold their value during the peak exchange are clocked
+through clock gates, each of at most 40 registers, so that no gated branch
+of the tile's tree is deeper than a schedule entry's. A gate only stops
+edges at which its registers would load their own value, so every register
+has the function and reset it would have ungated.
+
+.. list-table:: Tile clock gates besides the schedule entries
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Registers
+     - Gates
+     - Clock runs when
+   * - ``xt_seq`` current and following entry
+     - 2
+     - an entry is fetched (advance or refill)
+   * - ``xt_seq`` stream control pipeline, ``send_desc``
+     - 5
+     - the first stage's inputs differ from it, and for the seven edges
+       after (``settle``), or in reset
+   * - ``xt_recv`` lane select
+     - 1 per port
+     - the stream control pipeline's gates are open
+   * - ``xt_cfg`` request, decode and read-back word, staging
+     - 3
+     - ``cfg_sel``; the cycle after it (``request``); a staging write
+   * - ``xt_cfg`` ``read_back`` and ``cfg_rdata``
+     - 2
+     - from an access until both are cleared, or in reset
+   * - ``xt_agen`` strides
+     - 3
+     - a stream starts or a receive stream is loaded, or in reset
+   * - ``xt_send`` error counters
+     - 2
+     - a correctable or uncorrectable word is counted or the counter is
+       cleared, or in reset
+
+The lane select moves only with the control pipeline, whose later stages
+copy the stages before them, so once the first stage has stood still for
+the pipeline's depth every stage holds. The decode and the read-back word
+of ``xt_cfg`` are read only in the access cycle, which follows the request
+cycle in which they are loaded.
+
 Clock gates, clock multiplexers, reset synchronizers and the test-mode
 reset bypasses are instantiated through the wrappers ``xch_clock_gate``,
 ``xch_clock_mux``, ``xch_sync_reset`` and ``xch_test_mux``. The clock gate,
@@ -707,7 +750,9 @@ size.
      - -
 
 The planned cluster size is therefore about 81,000 synthesized cells, eight
-tiles of 9,610 and the spine.
+tiles of 9,610 and the spine. With the clock gates of the power recovery
+the tile synthesizes to 9,635 cells, 3,503 of them registers, with 75
+clock gates, and routes to 13,251 cells (run p3).
 
 Tile outline
 ~~~~~~~~~~~~
