@@ -207,4 +207,9 @@ Open
   of the layout that the offset of 25 ps made, and it left the lane
   registers about 3 ps short flat; the lane inputs' window between hold and
   setup is also narrower than on release 1.1.
+- The cluster's clock latency rose from 480 to 511 ps (sign-off figure),
+  and the spine's lane registers stand 66 ps before the port budgets'
+  reference at SS (57 ps on g7), so the derates take more of the lane
+  inputs' window between hold and setup. Whether the new tile's views
+  cause the later top tree was not looked into.
 - The shares of run p2 were not read again on these layouts.
