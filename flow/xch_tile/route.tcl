@@ -21,6 +21,11 @@ set_case_analysis 0 [get_ports scan_en]
 # in a block reads 4 to 6 ps worse than alone, and at 2 ps the tile kept
 # only 7.7 ps at FF, on scan stitches between differently gated branches.
 # At 800 ps, 10 ps in hand left 8.3 ps at sign-off (run g2).
+# the delay cells are barred with the other fractional sizes; freed here,
+# hold takes fewer and smaller cells than with BUFx2 alone, which had
+# taken the tile over its utilization in run p3 (1,259 hold buffers,
+# 97.6 um2, against 872 in release 1.1)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup_margin 10 -hold_margin 12
 
 # input hold
