@@ -48,8 +48,20 @@ proc registers_behind {net} {
 # clk_core reaches the spine's registers and the eight tiles, whose views
 # carry their own insertion delay of about 205 ps at SS; the tree puts the
 # tiles' clock pins that much earlier than the spine's registers.
+# The tree's cells and its slew aim at the registers are named here, as
+# the tree of release 1.1 had them (LVT buffers, 33 ps). Left to pick them,
+# the tree builder took the RVT family and a 37.5 ps aim once the tiles'
+# views changed (run p3): the tree came 30 ps later, and with it the lane
+# inputs' window got narrower at both ends, since an input's delay counts
+# from a reference register's clock pin, which shares the tree with the
+# lane registers but gets no pessimism removal against them, so that each
+# ps of shared tree costs the derates' 10% of it on setup and on hold.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 20
+set tree_buffers {}
+foreach size {3 4 4f 5 6f 8 10 12 12f 16f 24} {
+  lappend tree_buffers BUFx${size}_ASAP7_75t_L
+}
+clock_tree_synthesis -max_skew 20 -buf_list $tree_buffers -root_buf BUFx8_ASAP7_75t_L -max_slew 33
 report_cts
 
 set ::clock_tree_built 1
