@@ -68,23 +68,22 @@ if [ "${RELEASE:-0}" = 1 ]; then
   release=(--release)
 fi
 
-# both levels to GDS; the cluster's layout reads the tile's views
+# the tile to GDS, then the cluster's layout, which reads the tile's views,
+# beside the tile's sign-off at both grades, the tile's scan simulation and
+# the four-state reset run, none of which write into the cluster's build
 step tile_layout make tile-final tile-gds tile-views tile-picture
-step cluster_layout make cluster-final cluster-gds cluster-picture
+kit_lef=$FLOW_HOME/platforms/asap7/lef
+together \
+  cluster_layout make cluster-final cluster-gds cluster-picture -- \
+  tile_signoff signoff run signoff/xch_tile.toml -j 3 "${release[@]}" -- \
+  tile_signoff_1250 signoff run signoff/xch_tile_1250.toml -j 3 "${release[@]}" -- \
+  tile_scan_sim make tile-scan-sim -- \
+  reset_x make reset-x
 
 # the cluster's scan simulation reads only the netlists, and its build is
 # mostly one long thread, so it runs beside both sign-off groups, which do
 # not wait for it; three build jobs fit beside the cluster's two sign-offs
 start_background cluster_scan_sim make cluster-scan-sim SCAN_JOBS=3
-
-# the tile's sign-off at both grades, beside the tile's scan simulation and
-# the four-state reset run
-kit_lef=$FLOW_HOME/platforms/asap7/lef
-together \
-  tile_signoff signoff run signoff/xch_tile.toml -j 4 "${release[@]}" -- \
-  tile_signoff_1250 signoff run signoff/xch_tile_1250.toml -j 4 "${release[@]}" -- \
-  tile_scan_sim make tile-scan-sim -- \
-  reset_x make reset-x
 
 # the cluster's sign-off at both grades, which needs the tile's passing runs
 together \
