@@ -7,20 +7,31 @@ open_stage 7_route
 # hold ECO on the lane inputs, on the routed database
 # Timed flat, the port budgets count from a mean clock arrival that takes in
 # the tiles' registers, so the lane inputs' hold reads worse flat than here,
-# by the difference of the two mean arrivals at FF. On the layouts of the
-# power recovery (run p3) that difference was 6.1 ps, and each lane
-# register's hold read 7.4 ps (func) and 5.4 ps (shift) lower flat than here,
-# where shift itself read 3.5 ps under func (it was 15 ps and more on run
-# g4's layout, for which the offset was 25 ps). The ECO therefore times the
-# lane inputs 13 ps early, on this layout's own extraction, and gives each
-# lane register that reads under 5 ps the least delay that reaches it, for
-# flat hold of about 10 ps (func) and 9 ps (shift) or more. Setup at SS at
-# 1.25 GHz may fall to 16 ps on a lane register, or stay where it was if
-# lower, which is no lower than the worst lane setup of the layout before
-# the ECO. The signed-off constraints do not change.
-set lane_hold_target 5
-set lane_setup_floor 16
-set lane_input_offset -13
+# by the same amount on every lane register, the difference of the two mean
+# arrivals at FF with the derates. With the cluster's tree on LVT buffers,
+# as in release 1.1, that was 12.7 ps (func) and 9.1 ps (shift) on the routed
+# database of run p4, where shift itself read 3.3 ps under func, both on the
+# flow's extraction (6.9 and 5.4 ps on run p3's RVT tree, 15.1 and 13.8 ps
+# on run g7). Flat timing on the sign-off command's extraction read about
+# 2.5 ps lower again (run p3). The ECO therefore times the lane inputs 21 ps
+# early and gives each lane register that reads under 6 ps the least delay
+# that reaches it, for flat hold of about 11 ps in both modes at sign-off.
+#
+# Setup: the reference register of the lane budgets is chosen anew by each
+# timing session, and this one, with three corners loaded, takes another
+# than a session of one corner, as the sign-off command's timing is. On the
+# routed database of run p4 lane setup at SS read 9.7 ps higher here than
+# in a one-corner session on the same netlist and extraction (hold at FF
+# 0.45 ps higher). Flat setup reads 5.2 ps above that one-corner figure, and
+# the sign-off command's extraction about 2.5 ps lower, so the floor here is
+# 25 ps, for flat setup at 1.25 GHz of about 18 ps at sign-off, and no
+# register goes below where it was before the ECO. A lane register under
+# 28 ps then gives back the hold that it has above the target. The
+# signed-off constraints do not change.
+set lane_hold_target 6
+set lane_setup_floor 25
+set lane_setup_target 28
+set lane_input_offset -21
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/7_route.spef
@@ -34,43 +45,50 @@ report_corner_slack $corners
 set_input_delay {*}$core -min $lane_input_offset $lane_inputs
 report_checks -from $lane_inputs -path_delay min_max -format end -group_path_count 5
 
-# the delay cells of the ladder, which the layout settings leave out
-unset_dont_use [get_lib_cells $lane_delay_cells]
-global_route -start_incremental
-set changed [lane_hold_eco $lane_inputs $lane_hold_target $lane_setup_floor]
-set_dont_use [get_lib_cells $lane_delay_cells]
-report_checks -from $lane_inputs -path_delay min_max -format end -group_path_count 5
-set_input_delay {*}$core -min 0 $lane_inputs
-
-# only the changed and added cells move: the rest stay locked while the
-# placement is made legal
+# two rounds: the second mends the registers whose hold or setup the first
+# round's rerouting moved past the bounds (run p4: hold to 2.8 ps and setup
+# to 20.7 ps here), with few nets to wire again
 set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $changed [$inst getName]] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+foreach round {1 2} {
+  # the delay cells of the ladder, which the layout settings leave out
+  unset_dont_use [get_lib_cells $lane_delay_cells]
+  global_route -start_incremental
+  set changed [lane_hold_eco $lane_inputs $lane_hold_target $lane_setup_floor]
+  set changed [lsort -unique [concat $changed [lane_setup_eco $lane_inputs $lane_hold_target $lane_setup_target]]]
+  set_dont_use [get_lib_cells $lane_delay_cells]
+  puts "round $round: [llength $changed] cells changed or added"
+  report_checks -from $lane_inputs -path_delay min_max -format end -group_path_count 5
+  set_input_delay {*}$core -min 0 $lane_inputs
 
-# the changed nets, wired again
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  # only the changed and added cells move: the rest stay locked while the
+  # placement is made legal
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $changed [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental -congestion_report_file $build/congestion_eco_$round.rpt
+
+  # the changed nets, wired again
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+
+  # the round's result on its own extraction
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/8_eco.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/8_eco.spef
+  }
+  puts "after round $round of the ECO"
+  report_corner_slack $corners
+  set_input_delay {*}$core -min $lane_input_offset $lane_inputs
+  report_checks -from $lane_inputs -path_delay min_max -format end -group_path_count 5
+}
 
 save_stage 8_eco
-
-# the ECO's result on its own extraction
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/8_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/8_eco.spef
-}
-puts "after the ECO"
-report_corner_slack $corners
-set_input_delay {*}$core -min $lane_input_offset $lane_inputs
-report_checks -from $lane_inputs -path_delay min_max -format end -group_path_count 5

@@ -44,7 +44,7 @@ proc lane_endpoints {inst} {
 }
 
 # delay cells on the hold path into a register input that the ECO may change
-proc lane_path_cells {endpoint} {
+proc lane_path_cells {endpoint {with_kept 0}} {
   set cells {}
   set path [find_timing_paths -to $endpoint -path_delay min -scenes FF]
   foreach point [get_property $path points] {
@@ -52,7 +52,7 @@ proc lane_path_cells {endpoint} {
     if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
     set inst [get_cells -of_objects $pin]
     if {[lsearch -exact $::lane_delay_cells [get_property $inst ref_name]] < 0} continue
-    if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} continue
+    if {!$with_kept && [[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} continue
     lappend cells $inst
   }
   return $cells
@@ -199,5 +199,82 @@ proc lane_hold_eco {ports hold_target setup_floor} {
     }
   }
   puts "lane hold ECO: $swapped cells changed, $inserted cells added, $short register inputs left under the target"
+  return [lsort -unique $changed]
+}
+
+# setup on the lane paths: a register under the setup floor whose hold is
+# above the target gives the excess back. The last two delay cells on its
+# path take the pair of ladder cells with the most setup of those that keep
+# every register behind them at the hold target, or at its hold before
+# where that was lower; one cell's steps were too coarse for the few ps of
+# hold that these registers have to spare (run p4). The shift mode's hold
+# cells, which are kept from repair, are among them: the lane registers'
+# hold in shift follows their hold in func within 0.4 ps, so the hold
+# target covers both, and the cells stay kept afterwards.
+proc lane_setup_eco {ports hold_target setup_floor} {
+  set changed {}
+  set endpoints {}
+  foreach path [find_timing_paths -from $ports -path_delay max -scenes SS -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[get_property $path slack] < $setup_floor} {
+      lappend endpoints [get_property $path endpoint]
+    }
+  }
+  puts "lane setup ECO: [llength $endpoints] register inputs under $setup_floor ps"
+  set short 0
+  foreach endpoint $endpoints {
+    set cells [lrange [lane_path_cells $endpoint 1] end-1 end]
+    if {![llength $cells]} {
+      incr short
+      continue
+    }
+    set kept {}
+    foreach inst $cells {
+      set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+      if {[$db_inst isDoNotTouch]} {
+        $db_inst setDoNotTouch 0
+        lappend kept $db_inst
+      }
+    }
+    set behind {}
+    foreach inst $cells {
+      lappend behind {*}[lane_endpoints $inst]
+    }
+    set originals [lmap inst $cells { get_property $inst ref_name }]
+    lassign [lane_slacks $behind] hold_before best_setup
+    set hold_floor [expr {min($hold_target, $hold_before)}]
+    set best $originals
+    set choices [list [concat [list [lindex $originals 0]] $::lane_delay_cells]]
+    if {[llength $cells] == 2} {
+      lappend choices [concat [list [lindex $originals 1]] $::lane_delay_cells]
+    }
+    foreach first [lindex $choices 0] {
+      replace_cell [lindex $cells 0] $first
+      foreach second [expr {[llength $cells] == 2 ? [lindex $choices 1] : [list ""]}] {
+        if {$second ne ""} {
+          replace_cell [lindex $cells 1] $second
+        }
+        lassign [lane_slacks $behind] hold setup
+        if {$hold >= $hold_floor && $setup > $best_setup + 0.05} {
+          set best [expr {$second eq "" ? [list $first] : [list $first $second]}]
+          set best_setup $setup
+        }
+      }
+    }
+    foreach inst $cells cell $best original $originals {
+      replace_cell $inst $cell
+      if {$cell ne $original} {
+        lappend changed [get_full_name $inst]
+      }
+    }
+    foreach db_inst $kept {
+      $db_inst setDoNotTouch 1
+    }
+    lassign [lane_slacks [list $endpoint]] hold setup
+    if {$setup < $setup_floor} {
+      incr short
+    }
+  }
+  puts "lane setup ECO: [llength [lsort -unique $changed]] cells changed, $short register inputs left under the floor"
   return [lsort -unique $changed]
 }
