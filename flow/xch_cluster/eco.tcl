@@ -19,10 +19,10 @@ open_stage 7_route
 #
 # Setup: the reference register of the lane budgets is chosen anew by each
 # timing session, and this one, with three corners loaded, takes another
-# than a session of one corner, as the sign-off command's timing is. On the
-# routed database of run p4 lane setup at SS read 9.7 ps higher here than
-# in a one-corner session on the same netlist and extraction (hold at FF
-# 0.45 ps higher). Flat setup reads 5.2 ps above that one-corner figure, and
+# than a one-corner session of OpenSTA, as the sign-off command's timing is.
+# On the routed database of run p4 lane setup at SS read 9.7 ps higher here
+# than there on the same netlist and extraction (hold at FF 0.45 ps
+# higher). Flat setup reads 5.2 ps above that one-corner figure, and
 # the sign-off command's extraction about 2.5 ps lower, so the floor here is
 # 25 ps, for flat setup at 1.25 GHz of about 18 ps at sign-off, and no
 # register goes below where it was before the ECO. A lane register under
