@@ -506,17 +506,19 @@ Results
    * - P1, H1
      - the tile closes against budgets at or above the measured shares:
        SIGNOFF PASS under ``xch_tile`` and ``xch_tile_1250`` with setup
-       +113.9 / +25.0 ps and hold +10.55 ps (run p3); the cluster's
-       sign-off passes at both grades (setup +97.1 / +8.3 ps) and flat
-       setup at 1.25 GHz reads +14.8 ps, under the floor of +17.5 ps, so the
-       margin stays open
+       +108.7 / +19.8 ps and hold +10.08 ps (run p4); the cluster's
+       sign-off passes at both grades (setup +81.5 / +17.6 ps) and flat
+       setup at 1.25 GHz reads +23.8 ps, above the floor of +17.5 ps (run
+       p4; +14.8 ps on run p3, where the cluster's tree had come out on
+       RVT buffers and 30 ps later)
    * - P2
-     - the tile's mean register arrival moved from 204.6 to 200.0 ps at SS
-       and from 108.9 to 109.4 ps at FF; the top tree still moved the
-       tiles' registers nearer the spine's, so the lane hold ECO's offset
-       was derived again (25 to 13 ps) and the ECO rerun; flat hold at FF
-       reads +5.7 ps (func) and +4.8 ps (shift), under release 1.1's +9.0
-       and +6.3 ps, so the margin stays open (run p3)
+     - the tile's mean register arrival is 199.1 ps at SS and 108.7 ps at
+       FF (release 1.1: 204.6 and 108.9 ps); the lane hold ECO's offset was
+       derived again on each layout, 13 ps on run p3 and 21 ps on run p4,
+       where the cluster's tree is back on LVT buffers and the tiles'
+       registers lie 12.7 ps before the spine's in flat timing at FF; flat
+       hold at FF reads +9.8 ps (func) and +10.4 ps (shift), at or above release
+       1.1's +9.0 and +6.3 ps (run p4)
    * - P3
      - confirmed: the part that does not scale with the clock is 0.12 mW of
        the cluster's 72.3 mW (run p1)
@@ -525,24 +527,29 @@ Results
        1.25 GHz); after gating 776 flops left the ungated clock and the
        tile fell from 4.763 to 3.685 mW (runs p1, p3)
    * - P5
-     - no lane input delay cell was taken out; the ECO on the new layout
-       added 66 and changed 203 (run p3)
+     - no lane input delay cell was taken out for power; the ECO changed
+       and added lane delay cells for the margins only, with a setup pass
+       that gives back hold above its target to registers under the setup
+       target (run p4: 1,318 cells changed or added in the first round, 42
+       in the second)
    * - P6
-     - the worst slew fell from 0.287 to 0.252 ns, at
-       ``broadcast_column3_170_north`` (run p3)
+     - the worst slew fell from 0.287 ns to 0.252 ns on run p3 and reads
+       0.270 ns on run p4, at ``broadcast_column3_936_north``
    * - P7
      - the targets script holds the cluster's sign-off power to 65.1 mW at
        each grade and rejects release 1.1's 72.305 mW at 1.25 GHz (CI step
-       targets_reject_power); run p3 reads 63.944 mW at 1.25 GHz and
-       57.566 mW at 1.125 GHz
+       targets_reject_power); run p4 reads 61.930 mW at 1.25 GHz and
+       55.755 mW at 1.125 GHz (run p3: 63.944 and 57.566 mW)
    * - H2
      - the build is mostly one thread of the simulator's scheduling, about
        the square of the flop count; make signoff now runs the cluster's
        scan simulation beside both sign-off groups, and the simulator reads
        no fill cells (run h2: 3,182 s build against 3,621 s, about 34
        minutes off the release run by its step times, not yet measured in
-       a whole run)
+       a whole run); make signoff also runs the tile's sign-offs beside the
+       cluster's layout (run p4)
    * - H3
      - the 0.287 ns slew came with the 1.25 GHz layouts, not the ECO: a
-       104 um detour under the keep-out (run h3); on the layout of run p3
-       the worst is 0.252 ns on another tree, with the flow unchanged
+       104 um detour under the keep-out (run h3); on the layouts of runs
+       p3 and p4 the worst is 0.252 and 0.270 ns on other trees, with the
+       keep-out crossing unchanged in the flow

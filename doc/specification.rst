@@ -752,7 +752,7 @@ size.
 The planned cluster size is therefore about 81,000 synthesized cells, eight
 tiles of 9,610 and the spine. With the clock gates of the power recovery
 the tile synthesizes to 9,635 cells, 3,503 of them registers, with 75
-clock gates, and routes to 13,251 cells (run p3).
+clock gates, and routes to 13,194 cells (run p4).
 
 Tile outline
 ~~~~~~~~~~~~

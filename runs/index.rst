@@ -349,6 +349,17 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - 0
      - 2,326 tile; 3,037 top level
+   * - p4
+     - both levels
+     - tile hold repair with the delay cells, cluster tree on LVT buffers,
+       lane hold ECO offset 21 ps with a setup pass and two rounds;
+       61.930 mW at 1.25 GHz; tile / cluster at 1.25 GHz
+     - +19.8 / +17.6
+     - 0 / 0
+     - +10.08 / +11.7
+     - -
+     - 0
+     - 2,297 tile; 3,020 top level
    * - h2
      - xch_cluster
      - time of the scan simulation in g7: its build is mostly one thread;
@@ -394,5 +405,6 @@ Records
    p1_power_analysis
    p2_tile_budgets
    p3_clock_gating
+   p4_lane_window
    h2_scan_sim_time
    h3_slew_cause
