@@ -33,6 +33,11 @@ set lane_setup_floor 25
 set lane_setup_target 28
 set lane_input_offset -21
 
+# scan stitches at FF: this session read the stitches of run p4 0.1 to 1 ps
+# above the sign-off command's timing, so 16 ps here keeps every stitch
+# above 15 ps there, and above release 1.1's cluster hold of +13.9 ps
+set stitch_hold_target 16
+
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/7_route.spef
 foreach corner $corners {
@@ -55,6 +60,9 @@ foreach round {1 2} {
   global_route -start_incremental
   set changed [lane_hold_eco $lane_inputs $lane_hold_target $lane_setup_floor]
   set changed [lsort -unique [concat $changed [lane_setup_eco $lane_inputs $lane_hold_target $lane_setup_target]]]
+  if {$round == 2} {
+    set changed [lsort -unique [concat $changed [stitch_hold_eco $stitch_hold_target]]]
+  }
   set_dont_use [get_lib_cells $lane_delay_cells]
   puts "round $round: [llength $changed] cells changed or added"
   report_checks -from $lane_inputs -path_delay min_max -format end -group_path_count 5

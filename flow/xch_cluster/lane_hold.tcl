@@ -278,3 +278,42 @@ proc lane_setup_eco {ports hold_target setup_floor} {
   puts "lane setup ECO: [llength [lsort -unique $changed]] cells changed, $short register inputs left under the floor"
   return [lsort -unique $changed]
 }
+
+# hold on the scan stitches between the spine's registers: a stitch is a
+# register's output wired straight to the next register's scan input, and
+# the clock stage's repair leaves it once it reads 10 ps in hand, so its
+# figure moves with each layout's clock tree (run p4: +11.7 ps at FF at
+# sign-off, against release 1.1's +13.9 ps). Each stitch whose hold at FF
+# reads under the target gets one delay cell before the scan input, which
+# at FF adds about 10 ps; the stitches' setup at SS is over 600 ps, so no
+# setup bound applies, and one whose hold does not rise is an error.
+proc stitch_hold_eco {hold_target} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 100000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint -slack_max $hold_target] {
+    set endpoint [get_property $path endpoint]
+    if {[regexp {/SI$} [get_full_name $endpoint]]} {
+      lappend endpoints $endpoint
+    }
+  }
+  puts "stitch hold ECO: [llength $endpoints] scan inputs under $hold_target ps"
+  set cell [lindex $::lane_delay_cells 0]
+  set added {}
+  foreach endpoint $endpoints {
+    set before [get_property $endpoint slack_min]
+    set pin [$block findITerm [get_full_name $endpoint]]
+    lassign [$pin getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $endpoint] \
+                  -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+                  -buffer_name stitch_hold -net_name stitch_hold]
+    set after [get_property $endpoint slack_min]
+    puts [format "stitch hold ECO: %s %.2f to %.2f ps" [get_full_name $endpoint] $before $after]
+    if {$after <= $before} {
+      error "stitch hold ECO: [get_full_name $endpoint] gained no hold"
+    }
+    lappend added [get_full_name $buffer]
+  }
+  return $added
+}
