@@ -4,37 +4,37 @@ xch_cluster,bench_local_latency_cycles,2
 xch_cluster,bench_local_latency_spread_cycles,0
 xch_cluster,bench_remote_latency_cycles,2
 xch_cluster,bench_send_words_per_kcycle,1000
-xch_cluster,cell_area_um2,3020.14
+xch_cluster,cell_area_um2,3020.49
 xch_cluster,core_area_um2,69434.4
 xch_cluster,die_area_um2,75000
 xch_cluster,excepted_endpoints,96
 xch_cluster,exceptions,16
-xch_cluster,hold_slack_ns,0.011668
+xch_cluster,hold_slack_ns,0.016359
 xch_cluster,max_delays_ns,1.13888
 xch_cluster,period_ns,0.88888
-xch_cluster,power_mw,55.7551
+xch_cluster,power_mw,55.7563
 xch_cluster,setup_slack_ns,0.08147
 xch_cluster,synth_cells,3903
 xch_cluster,timed_endpoints,28467
-xch_cluster,wire_length_um,926571
+xch_cluster,wire_length_um,926579
 xch_cluster_1250,bench_land_words_per_kcycle,2000
 xch_cluster_1250,bench_local_latency_cycles,2
 xch_cluster_1250,bench_local_latency_spread_cycles,0
 xch_cluster_1250,bench_remote_latency_cycles,2
 xch_cluster_1250,bench_send_words_per_kcycle,1000
-xch_cluster_1250,cell_area_um2,3020.14
+xch_cluster_1250,cell_area_um2,3020.49
 xch_cluster_1250,core_area_um2,69434.4
 xch_cluster_1250,die_area_um2,75000
 xch_cluster_1250,excepted_endpoints,96
 xch_cluster_1250,exceptions,16
-xch_cluster_1250,hold_slack_ns,0.011668
+xch_cluster_1250,hold_slack_ns,0.016359
 xch_cluster_1250,max_delays_ns,1.05
 xch_cluster_1250,period_ns,0.8
-xch_cluster_1250,power_mw,61.93
-xch_cluster_1250,setup_slack_ns,0.017628
+xch_cluster_1250,power_mw,61.9313
+xch_cluster_1250,setup_slack_ns,0.017607
 xch_cluster_1250,synth_cells,3903
 xch_cluster_1250,timed_endpoints,28467
-xch_cluster_1250,wire_length_um,926571
+xch_cluster_1250,wire_length_um,926579
 xch_tile,bench_land_words_per_kcycle,2000
 xch_tile,bench_local_latency_cycles,2
 xch_tile,bench_local_latency_spread_cycles,0
