@@ -544,10 +544,13 @@ Results
      - the build is mostly one thread of the simulator's scheduling, about
        the square of the flop count; make signoff now runs the cluster's
        scan simulation beside both sign-off groups, and the simulator reads
-       no fill cells (run h2: 3,182 s build against 3,621 s, about 34
-       minutes off the release run by its step times, not yet measured in
-       a whole run); make signoff also runs the tile's sign-offs beside the
-       cluster's layout (run p4)
+       no fill cells (run h2: 3,182 s build against 3,621 s); make signoff
+       also runs the tile's sign-offs beside the cluster's layout (run p4).
+       The release run p6 took 155 minutes against run g7's 228: its
+       cluster scan simulation (3,895 s), which starts with the cluster's
+       two sign-offs (3,321 and 3,381 s), ended 514 s after the later one,
+       so it still sets the run's length, by about 9 minutes against about
+       35 in run g7
    * - H3
      - the 0.287 ns slew came with the 1.25 GHz layouts, not the ECO: a
        104 um detour under the keep-out (run h3); on the layouts of runs

@@ -158,7 +158,8 @@ within 0.01 ps, so one set serves both grades (Timing views). The IR map is
 at the peak-exchange power of the 1.25 GHz grade, which draws the most
 current.
 
-The layout of main (run p4) is implemented at 800 ps, like release 1.1's.
+The layout of release 1.2 (run p6) is implemented at 800 ps, like release
+1.1's.
 Its hand-off gives positive setup and hold slack on every boundary group at
 both grades, on the netlist and on the Liberty views (excerpt under Timing
 views). Release 1.0's layout gave negative setup slack at 1.25 GHz on
@@ -167,7 +168,7 @@ views). Release 1.0's layout gave negative setup slack at 1.25 GHz on
 At peak exchange the cluster draws 61.9 mW at 1.25 GHz and 55.8 mW at
 1.125 GHz, each tile 3.50 and 3.15 mW of it, by the sign-off command's
 power on the testbench's peak-exchange workload at the typical corner
-(run p4). The chip's power plan counts 65.1 mW a cluster at either grade.
+(run p6). The chip's power plan counts 65.1 mW a cluster at either grade.
 
 Clocks
 ------
@@ -328,9 +329,9 @@ tiles flattened, because at FF the clock reaches the tiles' registers about
 Checks run and not run
 ----------------------
 
-The figures below are of the layouts of main, both levels of run p4,
-built from commit ce0e4eb and signed off under both grades'
-configurations (``runs/``). They are not a release: release 1.1's figures
+The figures below are of release 1.2, both levels of the release run p6
+from a clean checkout of commit 12a347e, signed off under both grades'
+configurations with the release bars (``runs/``). Release 1.1's figures
 are in run g7's record. The figures of the hand-off's own checks are in the
 excerpt after the table.
 
@@ -342,9 +343,9 @@ excerpt after the table.
      - 1.125 GHz
      - 1.25 GHz
    * - cluster sign-off, both modes, SS, TT and FF
-     - SIGNOFF PASS; setup +81.5 ps at SS, hold +11.7 ps at FF, 55.8 mW
+     - SIGNOFF PASS; setup +81.5 ps at SS, hold +16.4 ps at FF, 55.8 mW
        at peak exchange, worst slew 0.270 ns of 0.32
-     - SIGNOFF PASS; setup +17.6 ps at SS, hold +11.7 ps at FF, 61.9 mW
+     - SIGNOFF PASS; setup +17.6 ps at SS, hold +16.4 ps at FF, 61.9 mW
        at peak exchange, worst slew 0.270 ns of 0.32
    * - tile sign-off
      - SIGNOFF PASS; setup +108.7 ps, hold +10.08 ps, 3.15 mW
@@ -439,8 +440,8 @@ The tile's own views, which the cluster's layout and timing read, come from
      - ``xch_cluster.scan_chains.txt``
      - every chain from ``scan_in[N]`` to ``scan_out[N]``, flop by flop
 
-The figures below are excerpts of the hand-off reports of run p4, the
-layouts of main, which ``make cluster-excerpts RUN=p4`` writes into
+The figures below are excerpts of the hand-off reports of run p6, the
+layouts of release 1.2, which ``make cluster-excerpts RUN=p6`` writes into
 ``doc/handoff``.
 
 Abstract
@@ -518,7 +519,7 @@ speed grade. ``make cluster-handoff`` writes each corner's view again with
 the constraints of the 1.25 GHz grade and compares every figure of the two,
 words exactly and numbers within 0.01 ps. The hand-off's views are those
 written at 1.125 GHz, and their first line says so. The excerpt below gives
-the comparison of run p4.
+the comparison of run p6.
 
 .. include:: handoff/views.rst
 
@@ -573,7 +574,7 @@ one. The first lines of each file name the committed file, the corner, the
 grade, the reference registers and their arrivals. The functional files of
 the two grades differ only in the clock periods and the reset pins' bound,
 since the reference registers and their arrivals belong to the layout. The
-excerpt below gives them for run p4.
+excerpt below gives them for run p6.
 
 
 .. include:: handoff/constraints.rst
@@ -608,7 +609,7 @@ bump covers the VDD strap whose centre lies 4 um west of the bump's centre,
 and a VSS pad covers the VSS strap 4 um east of it, so the chip joins the
 cluster only at the M9 under its pads. The monitor's site is marked, and no
 cluster M8 or M9 lies under its pad. The excerpt below sums up the straps and
-bump sites of run p4's description, and the Monitor site excerpt gives its
+bump sites of run p6's description, and the Monitor site excerpt gives its
 keep-out, window, pad and monitor ground.
 
 .. include:: handoff/grid.rst
@@ -645,7 +646,7 @@ The sum holds each tile's pins at one voltage, so it leaves out how the
 cluster's grid varies along a tile's pins. The monitor's current is left
 out, as the Monitor site section says.
 
-The excerpt below gives the map of run p4: the worst point of each rail,
+The excerpt below gives the map of run p6: the worst point of each rail,
 the worst of each part, and the drop against the limits. Its first table
 holds the summed map's worst points, and the second says which part each
 lies in and how much of a tile's drop is the cluster's at the tile's pins.

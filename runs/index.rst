@@ -360,6 +360,27 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - 0
      - 2,297 tile; 3,020 top level
+   * - p5
+     - xch_cluster
+     - run p4's routed database with a delay cell on each scan stitch under
+       16 ps of hold at FF in the lane hold ECO's second round; cluster
+       sign-offs at both grades recorded; 1.125 / 1.25 GHz
+     - +81.5 / +17.6
+     - 0 / 0
+     - +16.4
+     - -
+     - 0
+     - 3,020 top level
+   * - p6
+     - both levels
+     - release 1.2 from a clean checkout of 12a347e: ``RELEASE=1 make
+       signoff``, 15 of 15 steps passed; tile / cluster at 1.25 GHz
+     - +19.8 / +17.6
+     - 0 / 0
+     - +10.08 / +16.4
+     - -
+     - 0
+     - 2,297 tile; 3,020 top level
    * - h2
      - xch_cluster
      - time of the scan simulation in g7: its build is mostly one thread;
@@ -406,5 +427,7 @@ Records
    p2_tile_budgets
    p3_clock_gating
    p4_lane_window
+   p5_stitch_hold
+   p6_release
    h2_scan_sim_time
    h3_slew_cause
