@@ -296,8 +296,12 @@ whole registers at one clock edge, and an asynchronous assertion can neither
 clear part of a state machine nor change a port inside the setup window of
 the logic that samples it. ``rst_axi_n`` is synchronized into clk_axi and, by
 a second synchronizer, into clk_core for the bridge. The synchronized core
-reset reaches the eight tiles through a reset pipeline of two registers,
+reset reaches the eight tiles through a reset pipeline of three registers,
 the last beside each tile, so every tile leaves reset on the same cycle.
+The clk_axi side of the bridge takes the core reset's assertion from the
+synchronizer's output, ahead of the pipeline's three stages, and its
+release from the pipeline's last stage, so that no AXI ready is high
+once the logic behind the slave is in reset.
 Every other flop has a synchronous reset or none, because ASAP7 scan flops
 have no reset, so the clocks must run for the reset's minimum length.
 
@@ -325,7 +329,7 @@ was accepted and is cut off by a core reset is answered with SLVERR.
 
 The minimum low times are 16 clk_core cycles for ``rst_core_n`` and eight
 clk_axi cycles for ``rst_axi_n``. The core figure covers the two-stage
-synchronizer, the two-stage tile pipeline and the eight-cycle send and
+synchronizer, the three-stage tile pipeline and the eight-cycle send and
 receive pipelines, whose valid bits must all be cleared. The AXI figure
 covers its own synchronizer and the core-side synchronizer of the bridge
 with margin.

@@ -55,6 +55,7 @@ module xch_spine
 
   logic clk_core_root;
   logic clk_axi_root;
+  logic core_sync_n;
   logic core_rst_n;
   logic axi_rst_n;
   logic config_rst_n;
@@ -103,6 +104,7 @@ module xch_spine
     .rst_core_n(rst_core_n),
     .rst_axi_n(rst_axi_n),
     .test_mode(test_mode),
+    .core_sync_n(core_sync_n),
     .core_rst_n(core_rst_n),
     .axi_rst_n(axi_rst_n),
     .config_rst_n(config_rst_n),
@@ -167,6 +169,7 @@ module xch_spine
     .clk_axi(clk_axi_root),
     .clk_core(clk_core_root),
     .axi_rst_n(axi_rst_n),
+    .core_sync_n(core_sync_n),
     .core_rst_n(core_rst_n),
     .bridge_rst_n(bridge_rst_n),
     .issue(issue),

@@ -2,6 +2,7 @@ module xs_bridge (
   input  logic clk_axi,
   input  logic clk_core,
   input  logic axi_rst_n,
+  input  logic core_sync_n,
   input  logic core_rst_n,
   input  logic bridge_rst_n,
 
@@ -42,9 +43,13 @@ module xs_bridge (
 
   // clk_core to clk_axi
   // the clocks are synchronous, so these flops take clk_core registers
-  // straight, without synchronizer, on a path timed over one clk_core period
+  // straight, without synchronizer, on a path timed over one clk_core period;
+  // the core reset is seen from the synchronizer's output, ahead of the
+  // pipeline, so that no ready is offered once the logic behind the slave
+  // is in reset, and it ends with the pipeline's last stage, after the
+  // clk_core side has left reset
   always_ff @(posedge clk_axi) begin
-    core_reset_q <= ~core_rst_n;
+    core_reset_q <= ~core_sync_n | ~core_rst_n;
     ack_sample_q <= ack_toggle_q;
     error_sample_q <= response_error_q;
     rdata_sample_q <= response_rdata_q;

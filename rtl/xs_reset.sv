@@ -6,6 +6,7 @@ module xs_reset
   input  logic rst_core_n,
   input  logic rst_axi_n,
   input  logic test_mode,
+  output logic core_sync_n,
   output logic core_rst_n,
   output logic axi_rst_n,
   output logic config_rst_n,
@@ -13,9 +14,9 @@ module xs_reset
   output logic [NUM_TILES-1:0] tile_rst_n
 );
 
-  logic core_sync_n;
   logic axi_core_rst_n;
   logic core_stage_q;
+  logic core_delay_q;
   logic spine_stage_q;
   logic [NUM_TILES-1:0] tile_stage_q;
   logic bridge_stage_q;
@@ -43,12 +44,16 @@ module xs_reset
   );
 
   // core reset pipeline
-  // the spine takes its own copy of the last stage, so it leaves reset on the
-  // same edge as the tiles; each tile stage is placed beside its tile
+  // three stages after the synchronizer; the spine takes its own copy of the
+  // last stage, so it leaves reset on the same edge as the tiles, and each
+  // tile stage is placed beside its tile; the synchronizer's output is also
+  // a port, from which the clk_axi side of the bridge takes the assertion
+  // ahead of the pipeline
   always_ff @(posedge clk_core) begin
     core_stage_q <= core_sync_n;
-    spine_stage_q <= core_stage_q;
-    tile_stage_q <= {NUM_TILES{core_stage_q}};
+    core_delay_q <= core_stage_q;
+    spine_stage_q <= core_delay_q;
+    tile_stage_q <= {NUM_TILES{core_delay_q}};
   end
 
   // test-mode bypasses, each a kept wrapper so that test_mode at 0 closes

@@ -292,6 +292,37 @@ module xch_tb;
                  mem_wr_en, mem_wr_addr, mem_wr_data, sync_req);
   end
 
+  // AXI ready in a core reset
+  // the spine's logic takes a core reset at the edge at which an unanswered
+  // sync_req falls; from that edge until rst_core_n rises no AXI ready may be
+  // high, because the logic behind the slave is in reset
+  bit watch_reset_ready;
+  bit reset_reached_spine;
+  bit request_before;
+  bit [1:0] ack_before;
+  int reset_ready_watched;
+
+  initial begin
+    watch_reset_ready = 0;
+    reset_reached_spine = 0;
+    request_before = 0;
+    ack_before = '0;
+    reset_ready_watched = 0;
+  end
+
+  always @(posedge sample_core) begin
+    if (rst_core_n !== 1'b0 || !watch_reset_ready) begin
+      reset_reached_spine = 0;
+    end else if (request_before && sync_req === 1'b0 && ack_before == 2'b00 && !reset_reached_spine) begin
+      reset_reached_spine = 1;
+      reset_ready_watched++;
+    end
+    if (reset_reached_spine && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      fail($sformatf("cycle %0d: AXI ready high after the core reset reached the spine", cycle));
+    request_before = sync_req === 1'b1;
+    ack_before = {ack_before[0], sync_ack === 1'b1};
+  end
+
   // monitor lines
   // outside their own test the lines take a new value once a cycle at an
   // offset that wanders over the cycle, so no clock times them, and both far
@@ -1296,6 +1327,37 @@ module xch_tb;
       axi_align();
       check_register(tile_register(1, 'hC4));
     end
+
+    // an access raised around the edge at which a core reset reaches the
+    // spine: with every tile ready and the sync tree silent, sync_req falls
+    // at that edge, and from then until the pin rises no AXI ready may be high
+    for (int t = 0; t < 8; t++) begin
+      write_entry(t, 0, transfer(4) | send_field(0));
+      write_entry(t, 1, END_ENTRY);
+      write_entry(t, 2, HALT_ENTRY);
+    end
+    tree.answering = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int t = 0; t < 8; t++) arm(t);
+      issue = cycle;
+      while (sync_req !== 1'b1 && cycle < issue + 200) @(posedge bench_core);
+      if (sync_req !== 1'b1) fail($sformatf("cycle %0d: sync_req never rose", cycle));
+      axi_align();
+      issue = cycle;
+      watch_reset_ready = 1;
+      fork
+        hold_reset(1, 0, 16);
+        begin
+          while (cycle < issue + offset) @(posedge bench_core);
+          axi_align();
+          if (offset % 2) write_register(16'h0004, 32'h0000_00FF);
+          else check_register(16'h0000);
+        end
+      join
+      axi_align();
+      watch_reset_ready = 0;
+    end
+    if (reset_ready_watched == 0) fail("no core reset reached the spine under watch");
 
     // nothing unrequested anywhere
     read_back_tile(0);
