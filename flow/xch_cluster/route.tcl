@@ -17,7 +17,7 @@ puts "broadcast nets: [llength $broadcast_nets], tile control nets: [llength $ti
 # M7, the only layers over the keep-out, from the east edge to their pins
 # in it. The scan chain ends between the
 # tiles and the east edge's ports take M4 to M7: in the functional mode
-# they keep the 400 ps port budget across up to 280 um of spine, which a
+# they keep the 50 ps port budget across up to 280 um of spine, which a
 # string of small buffers on M2 to M5 missed by 130 ps, and 112 nets take
 # little of M6 and M7. The router's per-net layer range is applied by the
 # hook that the make file names in PRE_GLOBAL_ROUTE_TCL.
