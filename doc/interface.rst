@@ -197,7 +197,9 @@ the memory ports, which are on its outer edge.
      - configuration response
    * - ``sync_go``
      - in
-     - one-cycle release of this tile
+     - one-cycle release of this tile, sent only to a tile whose
+       ``sync_rdy`` the spine sampled high three edges before; the response
+       to any other ``sync_go`` is free
    * - ``sync_rdy``
      - out
      - armed and idle at a phase boundary
@@ -295,7 +297,9 @@ first word in bits 31:0. Word j is written at base + j times stride. The
 ``half`` bit of a descriptor used for a receive stream is ignored. When a
 receive stream is restarted (an enabled entry without ``keep``), or a phase
 ends, while its port holds an unpaired word, that word is dropped and the
-port's odd-stream flag in ``STATUS`` is set. The stream's address stays on
+port's odd-stream flag in ``STATUS`` is set. An odd-stream flag is set at
+edge G+9+q for a restart whose first word lands in phase cycle q, and at
+edge G+N+8 for the end of a phase. The stream's address stays on
 the memory word of the dropped half, so a later ``keep`` writes its next pair
 there.
 
@@ -405,7 +409,8 @@ and e is the XOR of all 72 bits.
        count + 1
 
 Each memory word that a send stream reads is checked once. Only words that
-the send stream presents are counted. The receive ports generate check bits
+the send stream presents are counted. A word whose read is requested at edge
+n is counted at edge n+5. The receive ports generate check bits
 and parity by the same code.
 
 Sync and arming
@@ -414,41 +419,51 @@ Sync and arming
 A tile is armed by a write of 1 to ``CTRL.ARM``. Arming an idle tile that was
 not armed moves its entry pointer to entry 0. A tile raises ``sync_rdy`` when
 it is armed, not running, and its entry pointer is on a transfer entry.
+A write that takes effect at edge X and arms an idle tile raises
+``sync_rdy`` at X+3 if its pointer is then on a transfer entry. A write of 0
+at X lowers ``sync_rdy`` at X+1.
 The spine raises ``sync_req`` when every tile whose bit is set in
 ``SYNC_MASK`` has ``sync_rdy`` high, ``SYNC_MASK`` is not 0, and the
 hold-off that follows each release has ended. ``sync_req`` follows this
-condition two edges later: when the last masked tile raises ``sync_rdy`` at
+condition two edges after a tile's ``sync_rdy``, and one edge after a
+``SYNC_MASK`` write takes effect: when the last masked tile raises ``sync_rdy`` at
 edge E, ``sync_req`` is high from edge E+2, and a masked tile's ``sync_rdy``
 falling at edge E outside a release takes ``sync_req`` low at edge E+2. When the spine samples
 ``sync_ack`` high while ``sync_req`` is high, each tile whose mask bit is set
 and whose ``sync_rdy`` the spine sees high receives ``sync_go``. A tile outside the mask never receives ``sync_go``.
 A ``sync_ack`` sampled while ``sync_req`` is low releases no tile and sets
-``SYNC_STATUS.STRAY``.
+``SYNC_STATUS.STRAY`` at edge A+1.
 
 The chip sync tree must ignore ``sync_req`` in the two cycles after it
 drives ``sync_ack``, because ``sync_req`` falls only at edge A+1.
 
 A released tile runs its phase from the entry pointer. An end entry ends the
 phase. The pointer then moves past it, and the tile raises ``sync_rdy`` for
-the next phase unless the next entry is a halt, in which case the tile clears
-``ARM``. A halt entry met inside a phase ends the phase and clears ``ARM``.
-After a halt the pointer rests on the halt entry. The entry after the last
+the next phase unless the next entry is a halt. After a halt the pointer
+rests on the halt entry. The entry after the last
 one (``SCHED_DEPTH`` - 1) is entry 0.
 
 A tile counts as running from edge G until its last memory write has left:
-for a phase of N phase cycles, ``STATUS.running`` reads 1 in the cycles from
-edge G to edge G+N+10, and ``sync_rdy`` of a tile that is ready for another
-phase is high again from edge G+N+11. Writes to the schedule and descriptors
-are refused over the same cycles. A ``sync_go`` that reaches a tile that is
+for a phase of N phase cycles, ``STATUS.running`` rises at edge G and falls
+at edge G+N+10, so an access that takes effect at edges G+1 to G+N+10 reads
+it as 1, and a write to the schedule or descriptors that takes effect there
+is refused. ``sync_rdy`` of a tile that is ready for another phase is high
+again from edge G+N+11. A ``sync_go`` that reaches a tile that is
 not armed, is running, or rests on an end or halt entry is ignored.
 
-An armed idle tile whose pointer rests on a halt entry clears ``ARM``. An
-armed idle tile whose pointer rests on an end entry stays armed but never
-raises ``sync_rdy``, so the host disarms and arms it again.
+A halt entry met inside a phase ends the phase and clears ``ARM`` at edge
+G+N. While the pointer rests on a halt entry, ``ARM`` is cleared at every
+edge from the third after the pointer reached it, whether or not the phase's
+last writes have left: from G+N+3 after a phase that ends at the halt or at
+an end entry before it, and from X+3 after a write that takes effect at edge
+X and arms the tile onto it. An armed idle tile whose pointer rests on an
+end entry stays armed but never raises ``sync_rdy``, so the host disarms and
+arms it again.
 
 A write of 0 to ``CTRL.ARM`` disarms the tile. A running tile finishes its
 phase and then stays idle. A write to ``CTRL.ARM`` at the same edge as a halt
-takes effect, and the halt does not clear it.
+takes effect, and the halt does not clear it; a 1 written at the halt's edge
+is cleared at G+N+3.
 
 Reset
 -----
@@ -486,7 +501,8 @@ effect on whole registers at one edge, never part way through a cycle.
 
 The clocks must run while a reset is low, because the scan flops have no
 reset. An AXI access that was accepted and is cut off by a core reset is
-answered with SLVERR. An access whose tile acknowledge the spine took at an
+answered with SLVERR, and a write so answered may already have taken effect
+at its tile. An access whose tile acknowledge the spine took at an
 edge before the core reset reached the spine's logic is answered with its own
 result. Every accepted access
 gets exactly one response unless an AXI reset intervenes, in which case the
@@ -510,7 +526,9 @@ The slave takes one access at a time. It raises ``awready`` and ``wready``
 together for one cycle when it is idle, neither domain is in reset, and
 ``awvalid`` and ``wvalid`` are both high; it raises ``arready`` for one
 cycle in the same way for ``arvalid``. When a read and a write both wait,
-they are taken in turn, the write first after reset. The response holds
+the write is taken at the first such meeting after an AXI reset, and the
+other kind at each next meeting, whatever is taken alone in between. The
+response holds
 until ``bready`` or ``rready``. Address bits 1:0 are ignored. A write whose
 ``wstrb`` is not 4'hF is answered SLVERR and changes nothing. Responses are
 OKAY (0) or SLVERR (2).
@@ -527,7 +545,8 @@ Address map
      - Access
    * - 0x0000
      - ``ID``
-     - read only, 0x5843_4801
+     - read only, 0x5843_4801; a write is answered SLVERR and changes
+       nothing
    * - 0x0004
      - ``SYNC_MASK``
      - bits 7:0 read and write, reset 0xFF
@@ -590,8 +609,8 @@ Tile registers
      -
      - error, no effect
 
-Bits of ``CTRL`` and ``STATUS`` that have no function read 0 and ignore
-writes without error. Any write to ``ECC_CORR`` or ``ECC_UNCORR`` clears it,
+Register bits that these tables do not name read 0 and ignore writes
+without error. Any write to ``ECC_CORR`` or ``ECC_UNCORR`` clears it,
 whatever the data. The words of entries at or above ``SCHED_DEPTH`` are
 unmapped.
 
@@ -611,8 +630,8 @@ Where requests meet
    * - Case
      - Outcome
    * - AXI read and write waiting together, same register
-     - taken in turn (write first after reset, then alternating); each sees
-       the register as the one before it left it
+     - taken in turn (AXI4-Lite slave); each sees the register as the one
+       before it left it
    * - write to ``SCHED`` or ``DESC`` of an armed or running tile
      - SLVERR, nothing changes
    * - ``sync_ack`` at the same edge as a write that arms a tile
@@ -629,6 +648,9 @@ Where requests meet
      - the flag stays set
    * - ``CTRL.ARM`` written 0 while running
      - the phase runs to its end; the tile then stays idle
+   * - ``CTRL.ARM`` written 0 at the edge at which the tile samples
+       ``sync_go``
+     - the phase runs; the tile then stays idle
    * - both write ports on one address in one cycle
      - both are issued; the outcome is the memory's, and the order is free
    * - ``SYNC_MASK`` written while ``sync_req`` is high
