@@ -6,32 +6,26 @@ open_stage 7_route
 
 # hold ECO on the lane inputs, on the routed database
 # Timed flat, the port budgets count from a mean clock arrival that takes in
-# the tiles' registers, so the lane inputs' hold reads worse flat than here,
-# by the same amount on every lane register, the difference of the two mean
-# arrivals at FF with the derates. With the cluster's tree on LVT buffers,
-# as in release 1.1, that was 12.7 ps (func) and 9.1 ps (shift) on the routed
-# database of run p4, where shift itself read 3.3 ps under func, both on the
-# flow's extraction (6.9 and 5.4 ps on run p3's RVT tree, 15.1 and 13.8 ps
-# on run g7). Flat timing on the sign-off command's extraction read about
-# 2.5 ps lower again (run p3). The ECO therefore times the lane inputs 21 ps
-# early and gives each lane register that reads under 6 ps the least delay
-# that reaches it, for flat hold of about 11 ps in both modes at sign-off.
-#
-# Setup: the reference register of the lane budgets is chosen anew by each
-# timing session, and this one, with three corners loaded, takes another
-# than a one-corner session of OpenSTA, as the sign-off command's timing is.
-# On the routed database of run p4 lane setup at SS read 9.7 ps higher here
-# than there on the same netlist and extraction (hold at FF 0.45 ps
-# higher). Flat setup reads 5.2 ps above that one-corner figure, and
-# the sign-off command's extraction about 2.5 ps lower, so the floor here is
-# 25 ps, for flat setup at 1.25 GHz of about 18 ps at sign-off, and no
-# register goes below where it was before the ECO. A lane register under
-# 28 ps then gives back the hold that it has above the target. The
+# the tiles' registers, where this session, with three corners loaded and
+# the tiles as blocks, counts from a reference register of its own. So the
+# lane registers' hold and setup read otherwise flat than here, and the
+# difference follows each layout's clock tree. It was measured on the layout
+# of run r1, over the 769 lane register inputs, between this session (with
+# the lane inputs timed 21 ps early) and flat timing on the sign-off
+# command's extraction: flat hold at FF read 1.2 to 5.2 ps under this
+# session's in func (median 2.7 ps) and 0.5 to 4.4 ps under it in shift,
+# and flat setup at SS at 1.25 GHz read 8.0 to 15.2 ps above it (median
+# 10.7 ps). The ECO therefore times the lane inputs 29 ps early and gives
+# each lane register that reads under 6 ps the least delay that reaches it,
+# for flat hold of at least 8.8 ps in both modes; its setup floor is 10 ps,
+# for flat setup at 1.25 GHz of at least 18 ps, and no register goes below
+# where it was before the ECO. A lane register under the setup target of
+# 13 ps then gives back the hold that it has above the hold target. The
 # signed-off constraints do not change.
 set lane_hold_target 6
-set lane_setup_floor 25
-set lane_setup_target 28
-set lane_input_offset -21
+set lane_setup_floor 10
+set lane_setup_target 13
+set lane_input_offset -29
 
 # scan stitches at FF: this session read the stitches of run p4 0.1 to 1 ps
 # above the sign-off command's timing, so 16 ps here keeps every stitch
