@@ -32,6 +32,18 @@ set lane_input_offset -29
 # above 15 ps there, and above release 1.1's cluster hold of +13.9 ps
 set stitch_hold_target 16
 
+# reset pins into the synchronizers' first stages, held in shift, where
+# both trees carry scan_clk and the pins' budget counts from its mean
+# arrival: flat timing reads that hold under this session's, with the pins
+# timed here against clk_core's reference, by 23.9 ps at FF on
+# ``rst_core_n`` on the layout of run r2 (session +23.66 ps on the flow's
+# extraction, flat -0.21 ps on the sign-off command's), so the pins are
+# timed 24 ps early here and each first stage under 6 ps gets one delay
+# cell of about 10 ps at FF. Their functional bound, which ignores clock
+# latency, read about 600 ps to spare there at SS.
+set reset_input_offset -24
+set reset_hold_target 6
+
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/7_route.spef
 foreach corner $corners {
@@ -56,6 +68,7 @@ foreach round {1 2} {
   set changed [lsort -unique [concat $changed [lane_setup_eco $lane_inputs $lane_hold_target $lane_setup_target]]]
   if {$round == 2} {
     set changed [lsort -unique [concat $changed [stitch_hold_eco $stitch_hold_target]]]
+    set changed [lsort -unique [concat $changed [reset_hold_eco $core $reset_input_offset $reset_hold_target]]]
   }
   set_dont_use [get_lib_cells $lane_delay_cells]
   puts "round $round: [llength $changed] cells changed or added"

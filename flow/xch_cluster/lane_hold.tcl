@@ -317,3 +317,44 @@ proc stitch_hold_eco {hold_target} {
   }
   return $added
 }
+
+# one delay cell before each reset synchronizer's first stage whose hold at
+# FF, with the reset pins timed from the given reference and offset, reads
+# under the target. The functional mode times these inputs for hold
+# nowhere, since release is resynchronized, so the pass times them here as
+# the shift mode does, against the clock of each first stage, and puts the
+# functional constraints back afterwards
+proc reset_hold_eco {reference offset hold_target} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set reset_pins [get_ports {rst_core_n rst_axi_n}]
+  unset_path_exceptions -hold -from $reset_pins
+  set_input_delay {*}$reference -min $offset $reset_pins
+  set endpoints {}
+  foreach pin [get_fanout -from $reset_pins -endpoints_only] {
+    if {[get_property $pin is_port]} continue
+    if {[get_property $pin slack_min] < $hold_target} {
+      lappend endpoints $pin
+    }
+  }
+  puts "reset hold ECO: [llength $endpoints] first stages under $hold_target ps"
+  set cell [lindex $::lane_delay_cells 0]
+  set added {}
+  foreach endpoint $endpoints {
+    set before [get_property $endpoint slack_min]
+    set pin [$block findITerm [get_full_name $endpoint]]
+    lassign [$pin getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $endpoint] \
+                  -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+                  -buffer_name reset_hold -net_name reset_hold]
+    set after [get_property $endpoint slack_min]
+    puts [format "reset hold ECO: %s %.2f to %.2f ps" [get_full_name $endpoint] $before $after]
+    if {$after <= $before} {
+      error "reset hold ECO: [get_full_name $endpoint] gained no hold"
+    }
+    lappend added [get_full_name $buffer]
+  }
+  unset_input_delay -min $reset_pins
+  set_false_path -hold -from $reset_pins
+  return $added
+}
