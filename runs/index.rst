@@ -381,6 +381,40 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - 0
      - 2,297 tile; 3,020 top level
+   * - r1
+     - both levels
+     - core reset change: the cluster from synthesis, the tile as in
+       release 1.2; four sign-offs passed and recorded, flat hold at FF
+       missed by 0.63 ps on a lane register; tile / cluster at 1.25 GHz
+     - +19.8 / +17.4
+     - 0 / 0
+     - +10.08 / +15.4
+     - -
+     - 0
+     - 2,297 tile; 3,099 top level
+   * - r2
+     - xch_cluster
+     - run r1's routed database with the lane hold ECO's constants derived
+       again on it (offset 29 ps, setup floor 10 ps); lanes met flat, flat
+       hold in shift at FF missed by 0.21 ps on ``rst_core_n``;
+       1.125 / 1.25 GHz
+     - +52.9 / +2.2
+     - 0 / 0
+     - +15.3
+     - -
+     - 0
+     - 3,119 top level
+   * - r3
+     - xch_cluster
+     - run r2 with a delay cell before the core reset synchronizer's first
+       stage for hold in shift; cluster sign-offs at both grades recorded,
+       flat timing and every other step passed; 1.125 / 1.25 GHz
+     - +52.9 / +0.5
+     - 0 / 0
+     - +15.3
+     - -
+     - 0
+     - 3,119 top level
    * - h2
      - xch_cluster
      - time of the scan simulation in g7: its build is mostly one thread;
@@ -429,5 +463,8 @@ Records
    p4_lane_window
    p5_stitch_hold
    p6_release
+   r1_core_reset
+   r2_lane_offset
+   r3_reset_hold
    h2_scan_sim_time
    h3_slew_cause

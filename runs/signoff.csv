@@ -4,37 +4,37 @@ xch_cluster,bench_local_latency_cycles,2
 xch_cluster,bench_local_latency_spread_cycles,0
 xch_cluster,bench_remote_latency_cycles,2
 xch_cluster,bench_send_words_per_kcycle,1000
-xch_cluster,cell_area_um2,3020.49
+xch_cluster,cell_area_um2,3119.04
 xch_cluster,core_area_um2,69434.4
 xch_cluster,die_area_um2,75000
 xch_cluster,excepted_endpoints,96
 xch_cluster,exceptions,16
-xch_cluster,hold_slack_ns,0.016359
+xch_cluster,hold_slack_ns,0.015333
 xch_cluster,max_delays_ns,1.13888
 xch_cluster,period_ns,0.88888
-xch_cluster,power_mw,55.7563
-xch_cluster,setup_slack_ns,0.08147
-xch_cluster,synth_cells,3903
-xch_cluster,timed_endpoints,28467
-xch_cluster,wire_length_um,926579
+xch_cluster,power_mw,56.0107
+xch_cluster,setup_slack_ns,0.05288
+xch_cluster,synth_cells,3905
+xch_cluster,timed_endpoints,28469
+xch_cluster,wire_length_um,930820
 xch_cluster_1250,bench_land_words_per_kcycle,2000
 xch_cluster_1250,bench_local_latency_cycles,2
 xch_cluster_1250,bench_local_latency_spread_cycles,0
 xch_cluster_1250,bench_remote_latency_cycles,2
 xch_cluster_1250,bench_send_words_per_kcycle,1000
-xch_cluster_1250,cell_area_um2,3020.49
+xch_cluster_1250,cell_area_um2,3119.04
 xch_cluster_1250,core_area_um2,69434.4
 xch_cluster_1250,die_area_um2,75000
 xch_cluster_1250,excepted_endpoints,96
 xch_cluster_1250,exceptions,16
-xch_cluster_1250,hold_slack_ns,0.016359
+xch_cluster_1250,hold_slack_ns,0.015333
 xch_cluster_1250,max_delays_ns,1.05
 xch_cluster_1250,period_ns,0.8
-xch_cluster_1250,power_mw,61.9313
-xch_cluster_1250,setup_slack_ns,0.017607
-xch_cluster_1250,synth_cells,3903
-xch_cluster_1250,timed_endpoints,28467
-xch_cluster_1250,wire_length_um,926579
+xch_cluster_1250,power_mw,62.2141
+xch_cluster_1250,setup_slack_ns,0.000477
+xch_cluster_1250,synth_cells,3905
+xch_cluster_1250,timed_endpoints,28469
+xch_cluster_1250,wire_length_um,930820
 xch_tile,bench_land_words_per_kcycle,2000
 xch_tile,bench_local_latency_cycles,2
 xch_tile,bench_local_latency_spread_cycles,0
@@ -47,7 +47,7 @@ xch_tile,excepted_endpoints,0
 xch_tile,exceptions,2
 xch_tile,hold_slack_ns,0.010077
 xch_tile,period_ns,0.88888
-xch_tile,power_mw,3.14767
+xch_tile,power_mw,3.14781
 xch_tile,setup_slack_ns,0.108671
 xch_tile,synth_cells,9635
 xch_tile,timed_endpoints,14700
@@ -64,7 +64,7 @@ xch_tile_1250,excepted_endpoints,0
 xch_tile_1250,exceptions,2
 xch_tile_1250,hold_slack_ns,0.010077
 xch_tile_1250,period_ns,0.8
-xch_tile_1250,power_mw,3.49585
+xch_tile_1250,power_mw,3.49601
 xch_tile_1250,setup_slack_ns,0.019791
 xch_tile_1250,synth_cells,9635
 xch_tile_1250,timed_endpoints,14700
