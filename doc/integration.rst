@@ -158,17 +158,17 @@ within 0.01 ps, so one set serves both grades (Timing views). The IR map is
 at the peak-exchange power of the 1.25 GHz grade, which draws the most
 current.
 
-The layout of release 1.2 (run p6) is implemented at 800 ps, like release
-1.1's.
+The layouts of main (the tile of run r1, which is release 1.2's, and the
+cluster of run r3) are implemented at 800 ps, like release 1.1's.
 Its hand-off gives positive setup and hold slack on every boundary group at
 both grades, on the netlist and on the Liberty views (excerpt under Timing
 views). Release 1.0's layout gave negative setup slack at 1.25 GHz on
 ``lane_in``, ``sync_ack`` and the AXI4-Lite inputs (run g1).
 
-At peak exchange the cluster draws 61.9 mW at 1.25 GHz and 55.8 mW at
+At peak exchange the cluster draws 62.2 mW at 1.25 GHz and 56.0 mW at
 1.125 GHz, each tile 3.50 and 3.15 mW of it, by the sign-off command's
 power on the testbench's peak-exchange workload at the typical corner
-(run p6). The chip's power plan counts 65.1 mW a cluster at either grade.
+(run r3). The chip's power plan counts 65.1 mW a cluster at either grade.
 
 Clocks
 ------
@@ -329,10 +329,10 @@ tiles flattened, because at FF the clock reaches the tiles' registers about
 Checks run and not run
 ----------------------
 
-The figures below are of release 1.2, both levels of the release run p6
-from a clean checkout of commit 12a347e, signed off under both grades'
-configurations with the release bars (``runs/``). Release 1.1's figures
-are in run g7's record. The figures of the hand-off's own checks are in the
+The figures below are of main's layouts, the tile of run r1 and the
+cluster of run r3, each signed off under both grades' configurations
+(``runs/``). Release 1.2's figures are in run p6's record and release
+1.1's in run g7's. The figures of the hand-off's own checks are in the
 excerpt after the table.
 
 .. list-table::
@@ -343,18 +343,18 @@ excerpt after the table.
      - 1.125 GHz
      - 1.25 GHz
    * - cluster sign-off, both modes, SS, TT and FF
-     - SIGNOFF PASS; setup +81.5 ps at SS, hold +16.4 ps at FF, 55.8 mW
-       at peak exchange, worst slew 0.270 ns of 0.32
-     - SIGNOFF PASS; setup +17.6 ps at SS, hold +16.4 ps at FF, 61.9 mW
-       at peak exchange, worst slew 0.270 ns of 0.32
+     - SIGNOFF PASS; setup +52.9 ps at SS, hold +15.3 ps at FF, 56.0 mW
+       at peak exchange, worst slew 0.260 ns of 0.32
+     - SIGNOFF PASS; setup +0.5 ps at SS, hold +15.3 ps at FF, 62.2 mW
+       at peak exchange, worst slew 0.260 ns of 0.32
    * - tile sign-off
      - SIGNOFF PASS; setup +108.7 ps, hold +10.08 ps, 3.15 mW
      - SIGNOFF PASS; setup +19.8 ps, hold +10.08 ps, 3.50 mW
    * - flat timing across the hierarchy
-     - setup +81.5 ps at SS; hold at FF +9.8 ps (func) and +10.4 ps
-       (shift), +5.9 ps in shift at SS
-     - setup +23.8 ps at SS; hold at FF +9.8 ps (func) and +10.4 ps
-       (shift), +5.9 ps in shift at SS
+     - setup +52.9 ps at SS; hold at FF +7.4 ps (func) and +9.6 ps
+       (shift), +13.2 ps in shift at SS
+     - setup +16.5 ps at SS; hold at FF +7.4 ps (func) and +9.6 ps
+       (shift), +13.2 ps in shift at SS
    * - scan shift and capture simulation of the routed cluster
      - 59 chains, 29,567 flops, 23,359,102 bits checked, no mismatch
      - the same (shift runs at scan_clk)
@@ -365,11 +365,13 @@ excerpt after the table.
 Flat hold is thinnest on lane inputs into the spine's lane registers. With
 the tiles flattened, the budgets' reference, the mean clock arrival at the
 port registers, takes in the tiles' registers, which the clock reaches
-earlier at FF, so these paths read 9 to 13 ps worse than in the
+earlier at FF, so these paths read 23.7 ps worse than in the
 cluster's own timing, which the hand-off constraints and views carry. The
-cluster's ECO stage gives the lane registers hold delay for that (runs g6
-and p4), so a chip that clocks the lane sources at the tiles' arrival
-still meets hold there by +9.8 ps (func) and +10.4 ps (shift).
+cluster's ECO stage gives the lane registers hold delay for that (runs g6,
+p4 and r2), so a chip that clocks the lane sources at the tiles' arrival
+still meets hold there by +7.4 ps (func) and +9.6 ps (shift). The
+delay costs the lane registers' setup in the cluster's own timing, where
+the worst at 1.25 GHz is +0.5 ps; flat, it reads +16.5 ps.
 
 .. include:: handoff/checks.rst
 
@@ -440,8 +442,8 @@ The tile's own views, which the cluster's layout and timing read, come from
      - ``xch_cluster.scan_chains.txt``
      - every chain from ``scan_in[N]`` to ``scan_out[N]``, flop by flop
 
-The figures below are excerpts of the hand-off reports of run p6, the
-layouts of release 1.2, which ``make cluster-excerpts RUN=p6`` writes into
+The figures below are excerpts of the hand-off reports of run r3, main's
+layouts, which ``make cluster-excerpts RUN=r3`` writes into
 ``doc/handoff``.
 
 Abstract
@@ -519,7 +521,7 @@ speed grade. ``make cluster-handoff`` writes each corner's view again with
 the constraints of the 1.25 GHz grade and compares every figure of the two,
 words exactly and numbers within 0.01 ps. The hand-off's views are those
 written at 1.125 GHz, and their first line says so. The excerpt below gives
-the comparison of run p6.
+the comparison of run r3.
 
 .. include:: handoff/views.rst
 
@@ -574,7 +576,7 @@ one. The first lines of each file name the committed file, the corner, the
 grade, the reference registers and their arrivals. The functional files of
 the two grades differ only in the clock periods and the reset pins' bound,
 since the reference registers and their arrivals belong to the layout. The
-excerpt below gives them for run p6.
+excerpt below gives them for run r3.
 
 
 .. include:: handoff/constraints.rst
@@ -609,7 +611,7 @@ bump covers the VDD strap whose centre lies 4 um west of the bump's centre,
 and a VSS pad covers the VSS strap 4 um east of it, so the chip joins the
 cluster only at the M9 under its pads. The monitor's site is marked, and no
 cluster M8 or M9 lies under its pad. The excerpt below sums up the straps and
-bump sites of run p6's description, and the Monitor site excerpt gives its
+bump sites of run r3's description, and the Monitor site excerpt gives its
 keep-out, window, pad and monitor ground.
 
 .. include:: handoff/grid.rst
@@ -646,7 +648,7 @@ The sum holds each tile's pins at one voltage, so it leaves out how the
 cluster's grid varies along a tile's pins. The monitor's current is left
 out, as the Monitor site section says.
 
-The excerpt below gives the map of run p6: the worst point of each rail,
+The excerpt below gives the map of run r3: the worst point of each rail,
 the worst of each part, and the drop against the limits. Its first table
 holds the summed map's worst points, and the second says which part each
 lies in and how much of a tile's drop is the cluster's at the tile's pins.
