@@ -17,11 +17,15 @@ open_stage 7_route
 # and flat setup at SS at 1.25 GHz read 8.0 to 15.2 ps above it (median
 # 10.7 ps). The ECO therefore times the lane inputs 29 ps early and gives
 # each lane register that reads under 6 ps the least delay that reaches it,
-# for flat hold of at least 8.8 ps in both modes; its setup floor is 10 ps,
-# for flat setup at 1.25 GHz of at least 18 ps, and no register goes below
-# where it was before the ECO. A lane register under the setup target of
-# 13 ps then gives back the hold that it has above the hold target. The
-# signed-off constraints do not change.
+# which by those readings is at least 8.8 ps of flat hold in both modes;
+# its setup floor is 10 ps, at least 18 ps of flat setup at 1.25 GHz, and
+# no register goes below where it was before the ECO. A lane register under
+# the setup target of 13 ps then gives back the hold that it has above the
+# hold target. Registers that no choice brings to both bounds, and the
+# rerouting of each round, leave the lanes of run r3 at +7.4 ps (func) and
+# +9.6 ps (shift) of flat hold at FF and +16.5 ps of flat setup at
+# 1.25 GHz, and +0.5 ps of setup at 1.25 GHz in the cluster's own timing.
+# The signed-off constraints do not change.
 set lane_hold_target 6
 set lane_setup_floor 10
 set lane_setup_target 13
