@@ -34,8 +34,9 @@ Run
 Run r2's build from the ECO stage on, at commit 82cf931, eight threads:
 the ECO, the final database and GDS, the cluster's two sign-offs with
 ``--record`` beside the cluster's scan simulation, the hand-off beside flat
-timing, and the project's scripts. The tile's layout, sign-offs and
-simulations of run r1 stand::
+timing, and the project's scripts (later commits change only comments in
+the ECO's script). The tile's layout, sign-offs and simulations of run r1
+stand::
 
     PASS cluster_layout (1156 s)
     PASS cluster_scan_sim (2453 s)
