@@ -298,10 +298,15 @@ the logic that samples it. ``rst_axi_n`` is synchronized into clk_axi and, by
 a second synchronizer, into clk_core for the bridge. The synchronized core
 reset reaches the eight tiles through a reset pipeline of three registers,
 the last beside each tile, so every tile leaves reset on the same cycle.
-The clk_axi side of the bridge takes the core reset's assertion from the
-synchronizer's output, ahead of the pipeline's three stages, and its
-release from the pipeline's last stage, so that no AXI ready is high
-once the logic behind the slave is in reset.
+The clk_axi side of the bridge registers two views of the core reset. The
+offer of the AXI readies takes the early view, whose assertion comes from
+the synchronizer's output, ahead of the pipeline's three stages, and whose
+release comes from the pipeline's last stage, so that no AXI ready is high
+once the logic behind the slave is in reset. The answers, the issue of an
+access and the bridge's request toggle take the late view, from the
+pipeline's last stage alone, so that an access whose tile acknowledge the
+spine took before its logic took the reset is answered with its own
+result.
 Every other flop has a synchronous reset or none, because ASAP7 scan flops
 have no reset, so the clocks must run for the reset's minimum length.
 

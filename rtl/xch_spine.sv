@@ -66,6 +66,7 @@ module xch_spine
   logic [15:2] issue_address;
   logic [31:0] issue_wdata;
   logic core_in_reset;
+  logic core_entering_reset;
   logic complete;
   logic complete_error;
   logic [31:0] complete_rdata;
@@ -139,6 +140,7 @@ module xch_spine
     .clk(clk_axi_root),
     .rst_n(axi_rst_n),
     .core_in_reset(core_in_reset),
+    .core_entering_reset(core_entering_reset),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
@@ -177,6 +179,7 @@ module xch_spine
     .issue_address(issue_address),
     .issue_wdata(issue_wdata),
     .core_in_reset(core_in_reset),
+    .core_entering_reset(core_entering_reset),
     .complete(complete),
     .complete_error(complete_error),
     .complete_rdata(complete_rdata),

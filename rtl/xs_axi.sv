@@ -2,6 +2,7 @@ module xs_axi (
   input  logic clk,
   input  logic rst_n,
   input  logic core_in_reset,
+  input  logic core_entering_reset,
 
   // write address, data and response
   input  logic [15:0] s_axi_awaddr,
@@ -57,9 +58,12 @@ module xs_axi (
   logic answer_error;
 
   // offer
+  // no ready is offered from the edge at which the core reset has left the
+  // synchronizer; the rest of the slave takes the reset from the pipeline's
+  // last stage, with the logic behind it
   assign write_waits = s_axi_awvalid & s_axi_wvalid;
   assign read_waits = s_axi_arvalid;
-  assign offer = ~(write_ready_q | read_ready_q | waiting_q | bvalid_q | rvalid_q | core_in_reset);
+  assign offer = ~(write_ready_q | read_ready_q | waiting_q | bvalid_q | rvalid_q | core_entering_reset);
   assign offer_write = write_waits & (~read_waits | ~read_turn_q);
   assign offer_read = read_waits & (~write_waits | read_turn_q);
 

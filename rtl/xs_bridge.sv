@@ -12,6 +12,7 @@ module xs_bridge (
   input  logic [15:2] issue_address,
   input  logic [31:0] issue_wdata,
   output logic core_in_reset,
+  output logic core_entering_reset,
   output logic complete,
   output logic complete_error,
   output logic [31:0] complete_rdata,
@@ -27,6 +28,7 @@ module xs_bridge (
 );
 
   logic core_reset_q;
+  logic core_entering_reset_q;
   logic request_toggle_q;
   logic request_write_q;
   logic [15:2] request_address_q;
@@ -44,12 +46,15 @@ module xs_bridge (
   // clk_core to clk_axi
   // the clocks are synchronous, so these flops take clk_core registers
   // straight, without synchronizer, on a path timed over one clk_core period;
-  // the core reset is seen from the synchronizer's output, ahead of the
-  // pipeline, so that no ready is offered once the logic behind the slave
-  // is in reset, and it ends with the pipeline's last stage, after the
-  // clk_core side has left reset
+  // the core reset is seen twice: from the pipeline's last stage, with the
+  // logic behind the slave, for the answer, the issue and the request
+  // toggle; and for the offer of ready alone from the synchronizer's
+  // output, ahead of the pipeline, so that no ready is offered once that
+  // logic is in reset, ORed with the last stage so that it ends with it,
+  // after the clk_core side has left reset
   always_ff @(posedge clk_axi) begin
-    core_reset_q <= ~core_sync_n | ~core_rst_n;
+    core_reset_q <= ~core_rst_n;
+    core_entering_reset_q <= ~core_sync_n | ~core_rst_n;
     ack_sample_q <= ack_toggle_q;
     error_sample_q <= response_error_q;
     rdata_sample_q <= response_rdata_q;
@@ -73,6 +78,7 @@ module xs_bridge (
   end
 
   assign core_in_reset = core_reset_q;
+  assign core_entering_reset = core_entering_reset_q;
   assign complete = request_toggle_q == ack_sample_q;
   assign complete_error = error_sample_q;
   assign complete_rdata = rdata_sample_q;

@@ -323,6 +323,30 @@ module xch_tb;
     ack_before = {ack_before[0], sync_ack === 1'b1};
   end
 
+  // edges of the last write handshake and of sync_req's last rise and fall
+  longint write_handshake_edge;
+  longint request_rise_edge;
+  longint request_fall_edge;
+  bit request_seen;
+
+  initial begin
+    write_handshake_edge = -1;
+    request_rise_edge = -1;
+    request_fall_edge = -1;
+    request_seen = 0;
+  end
+
+  always @(posedge sample_axi) begin
+    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
+      write_handshake_edge = cycle + 1;
+  end
+
+  always @(posedge sample_core) begin
+    if (sync_req === 1'b1 && !request_seen) request_rise_edge = cycle;
+    if (sync_req !== 1'b1 && request_seen) request_fall_edge = cycle;
+    request_seen = sync_req === 1'b1;
+  end
+
   // monitor lines
   // outside their own test the lines take a new value once a cycle at an
   // offset that wanders over the cycle, so no clock times them, and both far
@@ -1161,6 +1185,8 @@ module xch_tb;
 
   task automatic test_resets();
     logic [31:0] data;
+    int write_effect;
+    int acknowledged_early;
     longint enables [8];
     longint phases;
     longint issue;
@@ -1358,6 +1384,60 @@ module xch_tb;
       watch_reset_ready = 0;
     end
     if (reset_ready_watched == 0) fail("no core reset reached the spine under watch");
+
+    // a write whose tile acknowledge the spine takes before a core reset
+    // reaches the spine's logic is answered with its own result; the spine
+    // takes the acknowledge two edges after the write takes effect, which an
+    // arming write shows five edges before sync_req rises, and the reset
+    // reaches the spine's logic where an unanswered sync_req falls
+    write_register(16'h0004, 32'h0000_00FE);
+    for (int t = 1; t < 7; t++) arm(t);
+    wait_cycles(20);
+    axi_align();
+    arm(7);
+    issue = cycle;
+    while (sync_req !== 1'b1 && cycle < issue + 100) @(posedge bench_core);
+    if (sync_req !== 1'b1) fail($sformatf("cycle %0d: sync_req never rose", cycle));
+    write_effect = int'(request_rise_edge - 5 - write_handshake_edge);
+    $display("a tile register write takes effect %0d clk_core edges after its handshake", write_effect);
+    acknowledged_early = 0;
+    for (int offset = 2; offset < 18; offset++) begin
+      logic [31:0] entry_high;
+      longint handshake;
+      longint refused;
+      bit refused_write;
+      write_register(16'h0004, 32'h0000_00FE);
+      for (int t = 1; t < 8; t++) arm(t);
+      issue = cycle;
+      while (sync_req !== 1'b1 && cycle < issue + 200) @(posedge bench_core);
+      if (sync_req !== 1'b1) fail($sformatf("cycle %0d: sync_req never rose", cycle));
+      axi_align();
+      issue = cycle;
+      refused = model.cut_slverr;
+      fork
+        write_register(tile_register(0, 21), 32'(offset + 1));
+        begin
+          wait (write_handshake_edge > issue);
+          handshake = write_handshake_edge;
+          while (cycle < handshake + offset - 1) @(posedge bench_core);
+          #0.1;
+          hold_reset(1, 0, 16);
+        end
+      join
+      refused_write = model.cut_slverr != refused;
+      axi_align();
+      read_register(tile_register(0, 21), entry_high);
+      if (handshake + write_effect + 2 < request_fall_edge) begin
+        acknowledged_early++;
+        if (refused_write)
+          fail($sformatf("cycle %0d: a write acknowledged at edge %0d, before the core reset reached the spine at %0d, answered SLVERR",
+                         cycle, handshake + write_effect + 2, request_fall_edge));
+        else if (entry_high[7:0] != 8'(offset + 1))
+          fail($sformatf("cycle %0d: a write acknowledged at edge %0d, before the core reset reached the spine at %0d, left entry 10 at %h",
+                         cycle, handshake + write_effect + 2, request_fall_edge, entry_high));
+      end
+    end
+    if (acknowledged_early == 0) fail("no write acknowledged before a core reset reached the spine");
 
     // nothing unrequested anywhere
     read_back_tile(0);
