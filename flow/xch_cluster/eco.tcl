@@ -8,28 +8,27 @@ open_stage 7_route
 # Timed flat, the port budgets count from a mean clock arrival that takes in
 # the tiles' registers, where this session, with three corners loaded and
 # the tiles as blocks, counts from a reference register of its own. So the
-# lane registers' hold and setup read otherwise flat than here, and the
-# difference follows each layout's clock tree. It was measured on the layout
-# of run r1, over the 769 lane register inputs, between this session (with
-# the lane inputs timed 21 ps early) and flat timing on the sign-off
-# command's extraction: flat hold at FF read 1.2 to 5.2 ps under this
-# session's in func (median 2.7 ps) and 0.5 to 4.4 ps under it in shift,
-# and flat setup at SS at 1.25 GHz read 8.0 to 15.2 ps above it (median
-# 10.7 ps). The ECO therefore times the lane inputs 29 ps early and gives
-# each lane register that reads under 6 ps the least delay that reaches it,
-# which by those readings is at least 8.8 ps of flat hold in both modes;
-# its setup floor is 10 ps, at least 18 ps of flat setup at 1.25 GHz, and
-# no register goes below where it was before the ECO. A lane register under
-# the setup target of 13 ps then gives back the hold that it has above the
-# hold target. Registers that no choice brings to both bounds, and the
-# rerouting of each round, leave the lanes of run r3 at +7.4 ps (func) and
-# +9.6 ps (shift) of flat hold at FF and +16.5 ps of flat setup at
-# 1.25 GHz, and +0.5 ps of setup at 1.25 GHz in the cluster's own timing.
+# lane registers' hold and setup read otherwise flat and in the cluster's
+# own timing, one corner a session, than here, and the difference follows
+# each layout's clock tree. It was measured on the layout of run r4, over
+# the 769 lane register inputs, against this session with the lane inputs
+# timed 29 ps early, on the flow's extraction: flat hold at FF read 7.2 ps
+# above this session's, flat setup at SS at 1.25 GHz 15.9 ps above it and
+# the cluster's own setup there 4.9 ps above it, each within 0.2 ps over
+# the registers. The sign-off command's extraction reads flat hold about
+# 1 ps and the cluster's own setup about 2.5 ps lower (run r3). The ECO
+# therefore times the lane inputs 21 ps early and gives each lane register
+# that reads under 6 ps the least delay that reaches it, which by those
+# readings is about 4 ps of flat hold at sign-off in both modes; its setup
+# floor is 2 ps, about 4 ps of the cluster's own setup at 1.25 GHz at
+# sign-off and 18 ps of flat setup, and no register goes below where it
+# was before the ECO. A lane register under the setup target of 5 ps then
+# gives back the hold that it has above the hold target.
 # The signed-off constraints do not change.
 set lane_hold_target 6
-set lane_setup_floor 10
-set lane_setup_target 13
-set lane_input_offset -29
+set lane_setup_floor 2
+set lane_setup_target 5
+set lane_input_offset -21
 
 # scan stitches at FF: this session read the stitches of run p4 0.1 to 1 ps
 # above the sign-off command's timing, so 16 ps here keeps every stitch

@@ -13,9 +13,12 @@
 # Where no choice reaches the target, the one with the most hold within the
 # floor stands; one that gains no hold is not made.
 
+# the SLVT cells' delay at SS is about 1.65 times their delay at FF, against
+# 1.77 for LVT and 1.95 for RVT, so for the same hold at FF they cost the
+# lane the least setup at SS.
 set lane_delay_cells {}
 foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2} {
-  foreach flavor {L R} {
+  foreach flavor {L R SL} {
     lappend lane_delay_cells ${size}_ASAP7_75t_$flavor
   }
 }
