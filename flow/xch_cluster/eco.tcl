@@ -15,20 +15,21 @@ open_stage 7_route
 # timed 29 ps early, on the flow's extraction: flat hold at FF read 7.2 ps
 # above this session's, flat setup at SS at 1.25 GHz 15.9 ps above it and
 # the cluster's own setup there 4.9 ps above it, each within 0.2 ps over
-# the registers. The sign-off command's extraction reads flat hold about
-# 1 ps and the cluster's own setup about 2.5 ps lower (run r3). The ECO
-# therefore times the lane inputs 21 ps early and gives each lane register
-# that reads under 6 ps the least delay that reaches it, which by those
-# readings is about 4 ps of flat hold at sign-off in both modes; its setup
-# floor is 2 ps, about 4 ps of the cluster's own setup at 1.25 GHz at
-# sign-off and 18 ps of flat setup, and no register goes below where it
-# was before the ECO. A lane register under the setup target of 5 ps then
-# gives back the hold that it has above the hold target.
+# the registers. On run r5's ECO the sign-off command's extraction read
+# flat hold on the lane registers up to 4.3 ps under the flow's, and the
+# cluster's own setup 0.3 ps under it. The ECO therefore times the lane
+# inputs 24 ps early and gives each lane register that reads under 6 ps
+# the least delay that reaches it, which by those readings is about 4 ps
+# of flat hold at sign-off in both modes; its setup floor is 2 ps, about
+# 5.5 ps of the cluster's own setup at 1.25 GHz at sign-off and 18 ps of
+# flat setup, and no register goes below where it was before the ECO. A
+# lane register under the setup target of 5 ps then gives back the hold
+# that it has above the hold target.
 # The signed-off constraints do not change.
 set lane_hold_target 6
 set lane_setup_floor 2
 set lane_setup_target 5
-set lane_input_offset -21
+set lane_input_offset -24
 
 # scan stitches at FF: this session read the stitches of run p4 0.1 to 1 ps
 # above the sign-off command's timing, so 16 ps here keeps every stitch

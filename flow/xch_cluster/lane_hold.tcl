@@ -61,6 +61,24 @@ proc lane_path_cells {endpoint {with_kept 0}} {
   return $cells
 }
 
+# the shift stage's hold cells are kept from repair; the ECO may change
+# them, since the lane registers' hold in shift follows their hold in func
+# (see lane_setup_eco), and keeps them again
+proc lane_unkeep {inst} {
+  set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  if {[$db_inst isDoNotTouch]} {
+    $db_inst setDoNotTouch 0
+    return $db_inst
+  }
+  return ""
+}
+
+proc lane_keep {db_inst} {
+  if {$db_inst ne ""} {
+    $db_inst setDoNotTouch 1
+  }
+}
+
 # the best cell of the ladder for one instance, by the rule above: of the
 # cells that keep setup at or above the floor, the one with the most setup
 # among those that reach the target, else the one with the most hold; the
@@ -118,11 +136,13 @@ proc lane_hold_eco {ports hold_target setup_floor} {
     lassign [lane_slacks [list $endpoint]] hold setup
     if {$hold >= $hold_target} continue
     # the delay cells already on the path, the last first
-    foreach inst [lreverse [lane_path_cells $endpoint]] {
+    foreach inst [lreverse [lane_path_cells $endpoint 1]] {
       set original [get_property $inst ref_name]
       set endpoints_behind [lane_endpoints $inst]
       set floor [expr {min($setup_floor, [lindex [lane_slacks $endpoints_behind] 1])}]
+      set held [lane_unkeep $inst]
       lassign [lane_choose $inst $endpoints_behind $hold_target $floor] hold setup
+      lane_keep $held
       if {[get_property $inst ref_name] ne $original} {
         lappend changed [get_full_name $inst]
         incr swapped
@@ -133,11 +153,12 @@ proc lane_hold_eco {ports hold_target setup_floor} {
     # one more delay cell before the register, chosen with the cell ahead
     lassign [lane_slacks [list $endpoint]] hold0 setup0
     set floor [expr {min($setup_floor, $setup0)}]
-    set ahead [lindex [lane_path_cells $endpoint] end]
+    set ahead [lindex [lane_path_cells $endpoint 1] end]
     if {$ahead ne "" && [llength [lane_endpoints $ahead]] != 1} {
       # a cell ahead that other registers share keeps its cell
       set ahead ""
     }
+    set ahead_held [expr {$ahead eq "" ? "" : [lane_unkeep $ahead]}]
     set before [expr {$ahead eq "" ? "" : [get_property $ahead ref_name]}]
     set pin [$block findITerm [get_full_name $endpoint]]
     lassign [$pin getAvgXY] found x y
@@ -197,6 +218,7 @@ proc lane_hold_eco {ports hold_target setup_floor} {
       remove_buffers $name
       lassign [lane_slacks [list $endpoint]] hold setup
     }
+    lane_keep $ahead_held
     if {$hold < $hold_target} {
       incr short
     }
