@@ -233,8 +233,8 @@ from a reading of release 1.1.
      - A scripted hold ECO stage on the routed database (``8_eco``) gives
        each lane register the least delay that reaches 5 ps of hold with
        the lane inputs timed 25 ps early, choosing from a ladder of delay
-       cells in two flavours and four sizes, whose steps are finer than one
-       buffer, and takes no lane register's setup at SS at 1.25 GHz below
+       cells in two flavours and four sizes (SLVT added as a third flavour
+       in run r5), whose steps are finer than one buffer, and takes no lane register's setup at SS at 1.25 GHz below
        16 ps or below where it was (run g6). The repair on global routes
        and a buffer-only ECO had gained at most 2.8 ps (run g5).
      - flat timing at both grades (``make flat-timing``), in ``make
@@ -518,7 +518,8 @@ Results
        where the cluster's tree is back on LVT buffers and the tiles'
        registers lie 12.7 ps before the spine's in flat timing at FF; flat
        hold at FF reads +9.8 ps (func) and +10.4 ps (shift), at or above release
-       1.1's +9.0 and +6.3 ps (run p4)
+       1.1's +9.0 and +6.3 ps (run p4). Runs r2 and r5 derived it again, at
+       29 and 21 ps
    * - P3
      - confirmed: the part that does not scale with the clock is 0.12 mW of
        the cluster's 72.3 mW (run p1)

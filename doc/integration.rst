@@ -158,17 +158,17 @@ within 0.01 ps, so one set serves both grades (Timing views). The IR map is
 at the peak-exchange power of the 1.25 GHz grade, which draws the most
 current.
 
-The layouts of main (the tile of run r1, which is release 1.2's, and the
-cluster of run r3) are implemented at 800 ps, like release 1.1's.
+The layouts of main (the tile, which is release 1.2's, and the cluster of
+run r6) are implemented at 800 ps, like release 1.1's.
 Its hand-off gives positive setup and hold slack on every boundary group at
 both grades, on the netlist and on the Liberty views (excerpt under Timing
 views). Release 1.0's layout gave negative setup slack at 1.25 GHz on
 ``lane_in``, ``sync_ack`` and the AXI4-Lite inputs (run g1).
 
-At peak exchange the cluster draws 62.2 mW at 1.25 GHz and 56.0 mW at
+At peak exchange the cluster draws 62.5 mW at 1.25 GHz and 56.3 mW at
 1.125 GHz, each tile 3.50 and 3.15 mW of it, by the sign-off command's
 power on the testbench's peak-exchange workload at the typical corner
-(run r3). The chip's power plan counts 65.1 mW a cluster at either grade.
+(run r6). The chip's power plan counts 65.1 mW a cluster at either grade.
 
 Clocks
 ------
@@ -329,8 +329,8 @@ tiles flattened, because at FF the clock reaches the tiles' registers about
 Checks run and not run
 ----------------------
 
-The figures below are of main's layouts, the tile of run r1 and the
-cluster of run r3, each signed off under both grades' configurations
+The figures below are of main's layouts, the tile of run r5 and the
+cluster of run r6, each signed off under both grades' configurations
 (``runs/``). Release 1.2's figures are in run p6's record and release
 1.1's in run g7's. The figures of the hand-off's own checks are in the
 excerpt after the table.
@@ -343,20 +343,20 @@ excerpt after the table.
      - 1.125 GHz
      - 1.25 GHz
    * - cluster sign-off, both modes, SS, TT and FF
-     - SIGNOFF PASS; setup +52.9 ps at SS, hold +15.3 ps at FF, 56.0 mW
-       at peak exchange, worst slew 0.260 ns of 0.32
-     - SIGNOFF PASS; setup +0.5 ps at SS, hold +15.3 ps at FF, 62.2 mW
-       at peak exchange, worst slew 0.260 ns of 0.32
+     - SIGNOFF PASS; setup +84.4 ps at SS, hold +15.8 ps at FF, 56.3 mW
+       at peak exchange, worst slew 0.242 ns of 0.32
+     - SIGNOFF PASS; setup +4.6 ps at SS, hold +15.8 ps at FF, 62.5 mW
+       at peak exchange, worst slew 0.242 ns of 0.32
    * - tile sign-off
      - SIGNOFF PASS; setup +108.7 ps, hold +10.08 ps, 3.15 mW
      - SIGNOFF PASS; setup +19.8 ps, hold +10.08 ps, 3.50 mW
    * - flat timing across the hierarchy
-     - setup +52.9 ps at SS; hold at FF +7.4 ps (func) and +9.6 ps
-       (shift), +13.2 ps in shift at SS
-     - setup +16.5 ps at SS; hold at FF +7.4 ps (func) and +9.6 ps
-       (shift), +13.2 ps in shift at SS
+     - setup +84.4 ps at SS; hold at FF +5.1 ps (func) and +7.0 ps
+       (shift), +20.5 ps in shift at SS
+     - setup +17.1 ps at SS; hold at FF +5.1 ps (func) and +7.0 ps
+       (shift), +20.5 ps in shift at SS
    * - scan shift and capture simulation of the routed cluster
-     - 59 chains, 29,567 flops, 23,359,102 bits checked, no mismatch
+     - 59 chains, 29,568 flops, 23,359,627 bits checked, no mismatch
      - the same (shift runs at scan_clk)
    * - four-state reset simulation
      - pass
@@ -365,13 +365,14 @@ excerpt after the table.
 Flat hold is thinnest on lane inputs into the spine's lane registers. With
 the tiles flattened, the budgets' reference, the mean clock arrival at the
 port registers, takes in the tiles' registers, which the clock reaches
-earlier at FF, so these paths read 23.7 ps worse than in the
-cluster's own timing, which the hand-off constraints and views carry. The
-cluster's ECO stage gives the lane registers hold delay for that (runs g6,
-p4 and r2), so a chip that clocks the lane sources at the tiles' arrival
-still meets hold there by +7.4 ps (func) and +9.6 ps (shift). The
-delay costs the lane registers' setup in the cluster's own timing, where
-the worst at 1.25 GHz is +0.5 ps; flat, it reads +16.5 ps.
+earlier at FF, so these paths read 20.6 ps worse than in the cluster's
+own timing (run r5), which the hand-off constraints and views carry. The
+cluster's ECO
+stage gives the lane registers hold delay for that (runs g6, p4, r2, r5 and
+r6), so a chip that clocks the lane sources at the tiles' arrival still
+meets hold there by +5.1 ps (func) and +7.0 ps (shift). The delay costs
+the lane registers' setup in the cluster's own timing, where the worst at
+1.25 GHz is +4.6 ps; flat, it reads +17.1 ps.
 
 .. include:: handoff/checks.rst
 
@@ -442,8 +443,8 @@ The tile's own views, which the cluster's layout and timing read, come from
      - ``xch_cluster.scan_chains.txt``
      - every chain from ``scan_in[N]`` to ``scan_out[N]``, flop by flop
 
-The figures below are excerpts of the hand-off reports of run r3, main's
-layouts, which ``make cluster-excerpts RUN=r3`` writes into
+The figures below are excerpts of the hand-off reports of run r6, main's
+layouts, which ``make cluster-excerpts RUN=r6`` writes into
 ``doc/handoff``.
 
 Abstract
@@ -521,7 +522,7 @@ speed grade. ``make cluster-handoff`` writes each corner's view again with
 the constraints of the 1.25 GHz grade and compares every figure of the two,
 words exactly and numbers within 0.01 ps. The hand-off's views are those
 written at 1.125 GHz, and their first line says so. The excerpt below gives
-the comparison of run r3.
+the comparison of run r6.
 
 .. include:: handoff/views.rst
 
@@ -576,7 +577,7 @@ one. The first lines of each file name the committed file, the corner, the
 grade, the reference registers and their arrivals. The functional files of
 the two grades differ only in the clock periods and the reset pins' bound,
 since the reference registers and their arrivals belong to the layout. The
-excerpt below gives them for run r3.
+excerpt below gives them for run r6.
 
 
 .. include:: handoff/constraints.rst
@@ -611,7 +612,7 @@ bump covers the VDD strap whose centre lies 4 um west of the bump's centre,
 and a VSS pad covers the VSS strap 4 um east of it, so the chip joins the
 cluster only at the M9 under its pads. The monitor's site is marked, and no
 cluster M8 or M9 lies under its pad. The excerpt below sums up the straps and
-bump sites of run r3's description, and the Monitor site excerpt gives its
+bump sites of run r6's description, and the Monitor site excerpt gives its
 keep-out, window, pad and monitor ground.
 
 .. include:: handoff/grid.rst
@@ -648,7 +649,7 @@ The sum holds each tile's pins at one voltage, so it leaves out how the
 cluster's grid varies along a tile's pins. The monitor's current is left
 out, as the Monitor site section says.
 
-The excerpt below gives the map of run r3: the worst point of each rail,
+The excerpt below gives the map of run r6: the worst point of each rail,
 the worst of each part, and the drop against the limits. Its first table
 holds the summed map's worst points, and the second says which part each
 lies in and how much of a tile's drop is the cluster's at the tile's pins.

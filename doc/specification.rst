@@ -752,7 +752,7 @@ size.
    * - spine flops
      - 1,800
      - 1,559
-     - 1,543 scan flops and 18 reset flops
+     - 1,544 scan flops and 18 reset flops
    * - placed instances of the cluster
      - 219,000
      - about 81,000

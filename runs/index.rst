@@ -415,6 +415,42 @@ placed blocks. A dash marks a figure that the run did not reach.
      - -
      - 0
      - 3,119 top level
+   * - r4
+     - xch_cluster
+     - the core reset's two views in the bridge: the cluster from
+       synthesis; its clock tree came 35 ps later and the lanes' window
+       about 10 ps narrower, the ECO left every lane register short, and
+       flat hold at FF read -3.9 ps on the flow's extraction; sign-offs
+       stopped; at 1.25 GHz in the ECO's session
+     - -0.5
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - r5
+     - xch_cluster
+     - run r4's routed database, the ECO with SLVT delay cells and
+       constants derived on run r4 (offset 21 ps, setup floor 2 ps); four
+       sign-offs passed, flat hold at FF missed by 0.26 ps on one lane
+       register; 1.125 / 1.25 GHz
+     - +84.4 / +8.5
+     - 0 / 0
+     - +15.8
+     - -
+     - 0
+     - 3,092 top level
+   * - r6
+     - xch_cluster
+     - run r5 with the hold pass free to change kept hold cells and the
+       lane inputs 24 ps early; cluster sign-offs at both grades recorded,
+       flat timing and every other step passed; 1.125 / 1.25 GHz
+     - +84.4 / +4.6
+     - 0 / 0
+     - +15.8
+     - -
+     - 0
+     - 3,092 top level
    * - h2
      - xch_cluster
      - time of the scan simulation in g7: its build is mostly one thread;
@@ -466,5 +502,8 @@ Records
    r1_core_reset
    r2_lane_offset
    r3_reset_hold
+   r4_reset_views
+   r5_slvt_ladder
+   r6_kept_cells
    h2_scan_sim_time
    h3_slew_cause
